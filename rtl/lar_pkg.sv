@@ -48,4 +48,7 @@ package lar_pkg;
   localparam logic [1:0] KIND_REJECTED = 2'd2;
   localparam logic [1:0] KIND_NO_MATCH = 2'd3;
 
+  // CLASSIFIER
+  localparam int CLASSIFY_STAGES = 3;  // in_valid to out_valid, core cycles
+
 endpackage

@@ -1,6 +1,6 @@
 // Interlaken Look-Aside cascade router of the search coprocessor.
 module lar_router #(
-  parameter int RANGE_ENTRIES = 64
+  parameter int RANGE_ENTRIES = 80
 ) (
   // CLOCKS AND RESETS
   input  logic         core_clk,

@@ -1,0 +1,230 @@
+// Interface to the local search engine.
+module engine_if
+  import lar_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 16,
+  parameter int QUEUE_BITS  = $clog2(QUEUE_DEPTH)
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+  input  logic                 drain_active,
+
+  // ALLOCATION
+  input  logic [1:0]           push_local,
+  input  logic [WORD_BITS-1:0] alloc_word,
+  input  logic [SEQ_BITS-1:0]  slot0_seq,
+  input  logic [SEQ_BITS-1:0]  slot1_seq,
+  output logic [QUEUE_BITS:0]  queue_free,
+
+  // SEARCH ENGINE
+  output logic                 se_req_valid,
+  output logic [15:0]          se_req_seq,
+  output logic [WORD_BITS-1:0] se_req_data,
+  input  logic                 se_req_ready,
+  input  logic                 se_rsp_valid,
+  input  logic [15:0]          se_rsp_seq,
+  input  logic [WORD_BITS-1:0] se_rsp_data,
+  output logic                 se_rsp_ready,
+
+  // WINDOW
+  output logic [1:0][63:0]     lookup_low_select,
+  output logic [7:0]           lookup_high_select,
+  input  logic [1:0]           lookup_kind,
+  input  logic                 lookup_written,
+  output logic                 accepted_valid,
+  output logic [SEQ_BITS-1:0]  accepted_seq,
+
+  // LOCAL STORE
+  output logic                 store_write_enable,
+  output logic [SEQ_BITS-1:0]  store_write_address,
+  output logic [WORD_BITS-1:0] store_write_data,
+
+  // EVENTS
+  output logic                 request_sent,
+  output logic                 result_dropped
+);
+
+  localparam int ENTRY_BITS = SEQ_BITS + SLOT_BITS;
+
+  // LOCAL REQUEST QUEUE
+  // The two pushes of one cycle land on neighbouring entries, so each entry takes its data
+  // from the port of its own parity.
+  logic [ENTRY_BITS-1:0] queue_entry [QUEUE_DEPTH];
+  logic [QUEUE_BITS-1:0] write_pointer;
+  logic [QUEUE_BITS-1:0] second_pointer;
+  logic [QUEUE_BITS-1:0] read_pointer;
+  logic [QUEUE_BITS:0]   queue_count;
+  logic [1:0]            push_count;
+  logic [ENTRY_BITS-1:0] first_entry;
+  logic [ENTRY_BITS-1:0] second_entry;
+  logic [ENTRY_BITS-1:0] even_entry;
+  logic [ENTRY_BITS-1:0] odd_entry;
+  logic                  request_load;
+  logic                  queue_pop;
+
+  assign push_count = {1'b0, push_local[0]} + {1'b0, push_local[1]};
+  assign first_entry = push_local[0] ? {slot0_seq, alloc_word[SLOT_BITS-1:0]} : {slot1_seq, alloc_word[WORD_BITS-1:SLOT_BITS]};
+  assign second_entry = {slot1_seq, alloc_word[WORD_BITS-1:SLOT_BITS]};
+  assign even_entry = write_pointer[0] ? second_entry : first_entry;
+  assign odd_entry = write_pointer[0] ? first_entry : second_entry;
+  assign second_pointer = write_pointer + QUEUE_BITS'(1);
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : gen_entry
+    logic                  entry_load;
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] entry_value;
+
+    assign entry_load = ((push_count != 2'd0) & (write_pointer == QUEUE_BITS'(entry)))
+                      | ((push_count == 2'd2) & (second_pointer == QUEUE_BITS'(entry)));
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_value <= (entry % 2 == 0) ? even_entry : odd_entry;
+    end
+
+    assign queue_entry[entry] = entry_value;
+  end
+
+  assign request_load = ~se_req_valid | se_req_ready;
+  assign queue_pop = request_load & (queue_count != '0);
+  assign queue_free = (QUEUE_BITS+1)'(QUEUE_DEPTH) - queue_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      queue_count <= '0;
+      se_req_valid <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + QUEUE_BITS'(push_count);
+      read_pointer <= read_pointer + QUEUE_BITS'(queue_pop);
+      queue_count <= queue_count + (QUEUE_BITS+1)'(push_count) - (QUEUE_BITS+1)'(queue_pop);
+      if (request_load) begin
+        se_req_valid <= queue_count != '0;
+      end
+    end
+  end
+
+  // ENGINE REQUEST REGISTER
+  logic                  request_clk;
+  logic [ENTRY_BITS-1:0] request_entry;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (queue_pop),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_entry <= queue_entry[read_pointer];
+  end
+
+  assign se_req_seq = {{(16-SEQ_BITS){1'b0}}, request_entry[ENTRY_BITS-1:SLOT_BITS]};
+  assign se_req_data = {{(WORD_BITS-SLOT_BITS){1'b0}}, request_entry[SLOT_BITS-1:0]};
+  assign request_sent = se_req_valid & se_req_ready;
+
+  // ENGINE RESULT REGISTERS
+  logic                 result_valid;
+  logic                 result_clk;
+  logic [15:0]          result_seq;
+  logic [WORD_BITS-1:0] result_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      se_rsp_ready <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      se_rsp_ready <= 1'b1;
+      result_valid <= se_rsp_valid & se_rsp_ready;
+    end
+  end
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (se_rsp_valid & se_rsp_ready),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  // The window lookup takes the sequence as one-hot selects, decoded here from the port. The
+  // lower select is kept twice, one copy for each half of the window, to halve its load.
+  always_ff @(posedge result_clk) begin
+    result_seq <= se_rsp_seq;
+    result_data <= se_rsp_data;
+    lookup_low_select[0] <= 64'd1 << se_rsp_seq[5:0];
+    lookup_low_select[1] <= 64'd1 << se_rsp_seq[5:0];
+    lookup_high_select <= 8'd1 << se_rsp_seq[8:6];
+  end
+
+  // ACCEPTANCE
+  // An accepted result reaches the written flag two cycles later, so a repeat in between is
+  // caught by comparing with the results still on their way.
+  logic                 accept;
+  logic                 repeat_of_accepted;
+  logic                 stored_valid;
+  logic [SEQ_BITS-1:0]  stored_seq;
+  logic [WORD_BITS-1:0] stored_data;
+  logic                 stored_clk;
+
+  assign repeat_of_accepted = (stored_valid & (stored_seq == result_seq[SEQ_BITS-1:0]))
+                            | (accepted_valid & (accepted_seq == result_seq[SEQ_BITS-1:0]));
+  assign accept = result_valid
+                & ~drain_active
+                & (result_seq[15:SEQ_BITS] == '0)
+                & (lookup_kind == KIND_LOCAL)
+                & ~lookup_written
+                & ~repeat_of_accepted;
+
+  // LOCAL STORE WRITE
+  logic examined;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stored_valid <= 1'b0;
+      examined <= 1'b0;
+    end else begin
+      stored_valid <= accept;
+      examined <= result_valid;
+    end
+  end
+
+  assign result_dropped = examined & ~stored_valid;
+
+  clock_gate u_stored_gate (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stored_clk)
+  );
+
+  always_ff @(posedge stored_clk) begin
+    stored_seq <= result_seq[SEQ_BITS-1:0];
+    stored_data <= result_data;
+  end
+
+  assign store_write_enable = stored_valid;
+  assign store_write_address = stored_seq;
+  assign store_write_data = stored_data;
+
+  // WRITTEN AND READY ONE CYCLE AFTER THE STORE WRITE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      accepted_valid <= 1'b0;
+    end else begin
+      accepted_valid <= stored_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accepted_seq <= stored_seq;
+  end
+
+endmodule

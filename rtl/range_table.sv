@@ -1,0 +1,124 @@
+// Range table of the classifier, written one whole entry at a time from AHB.
+module range_table #(
+  parameter int ENTRIES = 64
+) (
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  scan_en,
+
+  // COMMIT FROM HCLK
+  input  logic                  commit_toggle,
+  input  logic [6:0]            commit_index,
+  input  logic [23:0]           commit_low,
+  input  logic [23:0]           commit_high,
+  input  logic [1:0]            commit_action,
+  input  logic                  commit_valid,
+
+  // READ-BACK
+  input  logic [6:0]            entry_index,
+  output logic [23:0]           entry_low,
+  output logic [23:0]           entry_high,
+  output logic [1:0]            entry_action,
+  output logic                  entry_valid,
+
+  // WHOLE TABLE
+  output logic [ENTRIES*24-1:0] table_low,
+  output logic [ENTRIES*24-1:0] table_high,
+  output logic [ENTRIES*2-1:0]  table_action,
+  output logic [ENTRIES-1:0]    table_valid
+);
+
+  // COMMIT DETECT
+  // The staged entry and the toggle come from hclk, which is synchronous
+  // with this clock, so the change is decoded without a synchronizer.
+  logic toggle_seen;
+  logic commit_request;
+
+  always_ff @(posedge clk) begin
+    toggle_seen <= commit_toggle;
+  end
+
+  assign commit_request = (commit_toggle != toggle_seen) && !reset;
+
+  // ENTRY BANKS
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic        entry_write;
+    logic        entry_clk;
+    logic [23:0] low;
+    logic [23:0] high;
+    logic [1:0]  action;
+    logic        valid;
+
+    assign entry_write = commit_request && (commit_index == 7'(e));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write || reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      low <= commit_low;
+      high <= commit_high;
+      action <= commit_action;
+      if (reset) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= commit_valid;
+      end
+    end
+
+    assign table_low[e*24 +: 24] = low;
+    assign table_high[e*24 +: 24] = high;
+    assign table_action[e*2 +: 2] = action;
+    assign table_valid[e] = valid;
+  end
+
+  // READ-BACK REGISTER
+  // The read-back is registered so that the wide mux stays inside the core
+  // cycle. A commit to the entry being read is forwarded into it, so the
+  // register is never behind the table when hclk samples it.
+  logic [23:0] read_low;
+  logic [23:0] read_high;
+  logic [1:0]  read_action;
+  logic        read_valid;
+  logic        read_forward;
+
+  always_comb begin
+    read_low = '0;
+    read_high = '0;
+    read_action = '0;
+    read_valid = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      logic selected;
+      selected = (entry_index == 7'(e));
+      read_low = read_low | ({24{selected}} & table_low[e*24 +: 24]);
+      read_high = read_high | ({24{selected}} & table_high[e*24 +: 24]);
+      read_action = read_action | ({2{selected}} & table_action[e*2 +: 2]);
+      read_valid = read_valid | (selected & table_valid[e]);
+    end
+  end
+
+  assign read_forward = commit_request && (commit_index == entry_index) && (32'(commit_index) < 32'(ENTRIES));
+
+  always_ff @(posedge clk) begin
+    if (read_forward) begin
+      entry_low <= commit_low;
+      entry_high <= commit_high;
+      entry_action <= commit_action;
+    end else begin
+      entry_low <= read_low;
+      entry_high <= read_high;
+      entry_action <= read_action;
+    end
+    if (reset) begin
+      entry_valid <= 1'b0;
+    end else if (read_forward) begin
+      entry_valid <= commit_valid;
+    end else begin
+      entry_valid <= read_valid;
+    end
+  end
+
+endmodule
