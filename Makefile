@@ -1,0 +1,31 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+SIGNOFF ?= signoff
+CONFIG  := signoff/lar_router.toml
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: help bench mutants model check-floorplan early ci signoff
+
+help:
+	@echo "make ci          what CI runs: bench, mutants, flow to placement, early sign-off, floorplan and scan rules"
+	@echo "make bench       testbench runs on the RTL (sign-off design and bench checks)"
+	@echo "make model       protocol models (outside CI)"
+	@echo "make synth | floorplan | place"
+	@echo "make signoff     every level from a clean checkout to GDS, then the whole sign-off"
+
+# FUNCTION
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+
+model:
+	bash model/run.sh
+
+# CI
+ci:
+	bash .ci/test.sh

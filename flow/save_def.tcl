@@ -1,0 +1,2 @@
+read_db $::env(SAVE_ODB)
+write_def $::env(SAVE_DEF)
