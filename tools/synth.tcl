@@ -1,4 +1,4 @@
-set out_dir build/flow/synth
+set out_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]/synth
 file mkdir $out_dir
 set_thread_count 8
 
