@@ -4,10 +4,11 @@ PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export PLATFORM = asap7
 export DESIGN_NAME = lar_router
 export DESIGN_NICKNAME = lar_router
-export WORK_HOME = $(PROJECT)/build/flow/orfs
+FLOW_BUILD ?= build/flow
+export WORK_HOME = $(PROJECT)/$(FLOW_BUILD)/orfs
 export NUM_CORES = 8
 
-export SYNTH_NETLIST_FILES = $(PROJECT)/build/flow/synth/lar_router.synth.v
+export SYNTH_NETLIST_FILES = $(PROJECT)/$(FLOW_BUILD)/synth/lar_router.synth.v
 export SDC_FILE = $(PROJECT)/constraints/lar_router_func.sdc
 
 # LIBRARIES

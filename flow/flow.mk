@@ -1,4 +1,5 @@
-FLOW_BUILD = build/flow
+FLOW_BUILD ?= build/flow
+export FLOW_BUILD
 FLOW_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/lar_router/base
 FLOW_REPORTS = $(FLOW_BUILD)/orfs/reports/asap7/lar_router/base
 SYNTH_NETLIST = $(FLOW_BUILD)/synth/lar_router.synth.v

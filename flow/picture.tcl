@@ -12,4 +12,4 @@ save_image -resolution 0.2 \
   -display_option {Nets/* false} \
   -display_option {Misc/Instances/Pins false} \
   -display_option {Blockages/* true} \
-  build/flow/place.png
+  $::env(FLOW_BUILD)/place.png

@@ -1,5 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
-set results build/flow/orfs/results/asap7/lar_router/base
+set results $::env(FLOW_BUILD)/orfs/results/asap7/lar_router/base
 
 # SLOW CORNER
 foreach vt {LVT RVT SLVT} {
