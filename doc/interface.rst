@@ -261,7 +261,8 @@ match it are arriving                                 entry, never a mix. Reques
 Two matching entries                                  The lower-numbered entry decides.
 Host xoff while a result burst is being sent          The burst completes, then idle words follow.
 Counter read while the counter counts                 The read returns a value that the counter held
-                                                      during the read's data phase.
+                                                      between the read's address phase and the end of
+                                                      its data phase.
 ====================================================  =====================================================
 
 AHB-Lite port
@@ -286,6 +287,9 @@ A transfer ends with ERROR, and a write then changes nothing, when:
 - a counter is read while its domain is in reset, or its snapshot is not
   acknowledged within 64 hclk cycles.
 
+A write to RANGE_COMMIT or PERF_SNAPSHOT whose data phase overlaps the start
+of a core reset ends with OKAY and may have no effect.
+
 Write-only registers read as zero.
 
 Registers
@@ -300,7 +304,7 @@ Offset   Name               Type  Reset           Description
 0x008    XOFF_LEVEL         RW    64              [6:0] receive FIFO level for xoff
 0x00C    TICK_PERIOD        RW    256             [15:0] core cycles per age tick
 0x010    TIMEOUT            RW    15              [3:0] ticks to timeout and quarantine
-0x014    DRAIN              RW    2048            [15:0] core cycles of drain after a core reset
+0x014    DRAIN              RW    4096            [15:0] core cycles of drain after a core reset
 0x020    RANGE_INDEX        RW    0               [6:0] entry for commit and load
 0x024    RANGE_LOW          RW    0               [23:0] staged low bound
 0x028    RANGE_HIGH         RW    0               [23:0] staged high bound
