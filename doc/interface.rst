@@ -300,7 +300,8 @@ Offset   Name               Type  Reset           Description
 =======  =================  ====  ==============  ===========================================
 0x000    ID                 RO    0x4C415201      block identifier
 0x004    STATUS             RO    see text        [0] core, [1] rx_up, [2] rx_dn, [3] tx in
-                                                  reset; [4] drain time running
+                                                  reset; [4] drain time running (0 while
+                                                  the core is in reset)
 0x008    XOFF_LEVEL         RW    64              [6:0] receive FIFO level for xoff
 0x00C    TICK_PERIOD        RW    256             [15:0] core cycles per age tick
 0x010    TIMEOUT            RW    15              [3:0] ticks to timeout and quarantine

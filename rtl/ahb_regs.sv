@@ -14,7 +14,9 @@ module ahb_regs #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic           ahb_write,
   input  logic [2:0]     ahb_size,
-  input  logic [31:0]    ahb_wdata,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]    ahb_wdata,  // no register is wider than 24 bits
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic           ahb_ready,
   output logic [31:0]    ahb_rdata,
   output logic           ahb_readyout,
@@ -85,7 +87,7 @@ module ahb_regs #(
   localparam logic [6:0]  XOFF_LEVEL_RESET   = 7'd64;
   localparam logic [15:0] TICK_PERIOD_RESET  = 16'd256;
   localparam logic [3:0]  TIMEOUT_RESET      = 4'd15;
-  localparam logic [15:0] DRAIN_RESET        = 16'd2048;
+  localparam logic [15:0] DRAIN_RESET        = 16'd4096;
 
   localparam logic [5:0]  SNAPSHOT_LAST_WAIT = 6'd63;
 
@@ -409,79 +411,6 @@ module ahb_regs #(
     end
   end
 
-  // READ MUX
-  // Read data is registered at the address phase, so the pins are driven
-  // straight from flops. Address and write data arrive half way through the
-  // cycle, so the page decode runs beside the register mux, and a write that
-  // ends at the same edge is forwarded at the very end.
-  logic        page_registers;
-  logic        page_counters;
-  logic [23:0] range_low_loaded;
-  logic [23:0] range_high_loaded;
-  logic [1:0]  range_action_loaded;
-  logic        range_valid_loaded;
-  logic [31:0] register_value;
-  logic [31:0] counter_value;
-  logic [31:0] write_mask;
-  logic        same_word_write;
-  logic [31:0] read_value;
-
-  assign page_registers = (word[9:5] == 5'd0);
-  assign page_counters = (word[9:4] == WORD_CORE_FIRST[9:4]);
-
-  assign range_low_loaded = load_now ? entry_low : range_low;
-  assign range_high_loaded = load_now ? entry_high : range_high;
-  assign range_action_loaded = load_now ? entry_action : range_action;
-  assign range_valid_loaded = load_now ? entry_valid : range_valid;
-
-  always_comb begin
-    case (word[4:0])
-      WORD_ID[4:0]:           register_value = BLOCK_ID;
-      WORD_STATUS[4:0]:       register_value = {27'd0, drain_active, domain_in_reset, core_in_reset};
-      WORD_XOFF_LEVEL[4:0]:   register_value = {25'd0, xoff_level};
-      WORD_TICK_PERIOD[4:0]:  register_value = {16'd0, tick_period};
-      WORD_TIMEOUT[4:0]:      register_value = {28'd0, timeout};
-      WORD_DRAIN[4:0]:        register_value = {16'd0, drain_cycles};
-      WORD_RANGE_INDEX[4:0]:  register_value = {25'd0, range_index};
-      WORD_RANGE_LOW[4:0]:    register_value = {8'd0, range_low_loaded};
-      WORD_RANGE_HIGH[4:0]:   register_value = {8'd0, range_high_loaded};
-      WORD_RANGE_ACTION[4:0]: register_value = {27'd0, range_valid_loaded, 2'd0, range_action_loaded};
-      default:                register_value = 32'd0;
-    endcase
-  end
-
-  always_comb begin
-    counter_value = '0;
-    for (int i = 0; i < CORE_COUNTERS; i++) begin
-      counter_value = counter_value | ({32{word[3:0] == 4'(i)}} & core_counters[i*32 +: 32]);
-    end
-  end
-
-  // Write-only registers have an empty mask and so read as zero here too.
-  always_comb begin
-    case (write_word)
-      WORD_XOFF_LEVEL,
-      WORD_RANGE_INDEX:  write_mask = 32'h0000_007F;
-      WORD_TICK_PERIOD,
-      WORD_DRAIN:        write_mask = 32'h0000_FFFF;
-      WORD_TIMEOUT:      write_mask = 32'h0000_000F;
-      WORD_RANGE_LOW,
-      WORD_RANGE_HIGH:   write_mask = 32'h00FF_FFFF;
-      WORD_RANGE_ACTION: write_mask = 32'h0000_0013;
-      default:           write_mask = 32'h0000_0000;
-    endcase
-  end
-
-  assign same_word_write = write_now && (write_word == word);
-
-  always_comb begin
-    if (same_word_write) begin
-      read_value = ahb_wdata & write_mask;
-    end else begin
-      read_value = ({32{page_registers}} & register_value) | ({32{page_counters}} & counter_value);
-    end
-  end
-
   // SNAPSHOT READ STATE
   logic       snapshot_busy;
   logic       snapshot_requested;
@@ -572,12 +501,74 @@ module ahb_regs #(
     end
   end
 
-  // READ DATA REGISTER
-  logic read_load;
-  logic read_clk;
+  // READ DECODE
+  // Register reads are decoded in the address phase and selected in the data
+  // phase, so a write that ends at the same edge has already landed. Status
+  // bits and core counters can change under the data phase, so they are
+  // sampled at the address phase instead.
+  localparam int SHOW_ID           = 0;
+  localparam int SHOW_XOFF_LEVEL   = 1;
+  localparam int SHOW_TICK_PERIOD  = 2;
+  localparam int SHOW_TIMEOUT      = 3;
+  localparam int SHOW_DRAIN        = 4;
+  localparam int SHOW_RANGE_INDEX  = 5;
+  localparam int SHOW_RANGE_LOW    = 6;
+  localparam int SHOW_RANGE_HIGH   = 7;
+  localparam int SHOW_RANGE_ACTION = 8;
+  localparam int SHOW_SAMPLE       = 9;
+  localparam int SHOWS             = 10;
+
+  logic              read_now;
+  logic              read_status;
+  logic              read_sampled;
+  logic [SHOWS-1:0]  show_next;
+  logic [SHOWS-1:0]  show;
+  logic [31:0]       status_value;
+  logic [31:0]       counter_value;
+
+  assign read_now = accept && !ahb_write;
+  assign read_status = word == WORD_STATUS;
+  assign read_sampled = read_status || hit_core || hit_async;
+
+  always_comb begin
+    show_next = '0;
+    show_next[SHOW_ID] = read_now && (word == WORD_ID);
+    show_next[SHOW_XOFF_LEVEL] = read_now && (word == WORD_XOFF_LEVEL);
+    show_next[SHOW_TICK_PERIOD] = read_now && (word == WORD_TICK_PERIOD);
+    show_next[SHOW_TIMEOUT] = read_now && (word == WORD_TIMEOUT);
+    show_next[SHOW_DRAIN] = read_now && (word == WORD_DRAIN);
+    show_next[SHOW_RANGE_INDEX] = read_now && (word == WORD_RANGE_INDEX);
+    show_next[SHOW_RANGE_LOW] = read_now && (word == WORD_RANGE_LOW);
+    show_next[SHOW_RANGE_HIGH] = read_now && (word == WORD_RANGE_HIGH);
+    show_next[SHOW_RANGE_ACTION] = read_now && (word == WORD_RANGE_ACTION);
+    show_next[SHOW_SAMPLE] = (read_now && read_sampled) || snapshot_done;
+  end
+
+  // A snapshot read shows nothing in its wait states and the copy in its
+  // last cycle.
+  always_ff @(posedge hclk) begin
+    if (reset) begin
+      show <= '0;
+    end else begin
+      show <= show_next;
+    end
+  end
+
+  assign status_value = {27'd0, drain_active & ~core_in_reset, domain_in_reset, core_in_reset};
+
+  always_comb begin
+    counter_value = '0;
+    for (int i = 0; i < CORE_COUNTERS; i++) begin
+      counter_value = counter_value | ({32{word[3:0] == 4'(i)}} & core_counters[i*32 +: 32]);
+    end
+  end
+
+  // SAMPLED READ DATA
+  logic        read_load;
+  logic        read_clk;
   logic [31:0] read_data;
 
-  assign read_load = snapshot_done || (accept && !ahb_write && !hit_async);
+  assign read_load = snapshot_done || (read_now && (read_status || hit_core));
 
   clock_gate u_read_data_gate (
     .clk         (hclk),
@@ -589,12 +580,28 @@ module ahb_regs #(
   always_ff @(posedge read_clk) begin
     if (snapshot_done) begin
       read_data <= snapshot_value[snapshot_domain][snapshot_word*32 +: 32];
+    end else if (read_status) begin
+      read_data <= status_value;
     end else begin
-      read_data <= read_value;
+      read_data <= counter_value;
     end
   end
 
-  assign ahb_rdata = read_data;
+  // DATA PHASE SELECT
+  always_comb begin
+    ahb_rdata = '0;
+    ahb_rdata = ahb_rdata | ({32{show[SHOW_ID]}} & BLOCK_ID);
+    ahb_rdata = ahb_rdata | ({32{show[SHOW_XOFF_LEVEL]}} & {25'd0, xoff_level});
+    ahb_rdata = ahb_rdata | ({32{show[SHOW_TICK_PERIOD]}} & {16'd0, tick_period});
+    ahb_rdata = ahb_rdata | ({32{show[SHOW_TIMEOUT]}} & {28'd0, timeout});
+    ahb_rdata = ahb_rdata | ({32{show[SHOW_DRAIN]}} & {16'd0, drain_cycles});
+    ahb_rdata = ahb_rdata | ({32{show[SHOW_RANGE_INDEX]}} & {25'd0, range_index});
+    ahb_rdata = ahb_rdata | ({32{show[SHOW_RANGE_LOW]}} & {8'd0, range_low});
+    ahb_rdata = ahb_rdata | ({32{show[SHOW_RANGE_HIGH]}} & {8'd0, range_high});
+    ahb_rdata = ahb_rdata | ({32{show[SHOW_RANGE_ACTION]}} & {27'd0, range_valid, 2'd0, range_action});
+    ahb_rdata = ahb_rdata | ({32{show[SHOW_SAMPLE]}} & read_data);
+  end
+
   assign ahb_readyout = readyout;
   assign ahb_resp = response;
 

@@ -46,9 +46,13 @@ module core_counters (
   // COUNTERS
   logic [COUNTERS-1:0][31:0] count;
 
+  // Each counter adds in its low byte, and every upper byte steps on a carry through all
+  // the bytes below it, so that no 32-bit carry chain follows the event register.
   for (genvar index = 0; index < COUNTERS; index++) begin : gen_counter
-    logic        count_clk;
-    logic [31:0] value;
+    logic            count_clk;
+    logic [3:0][7:0] value;
+    logic [8:0]      low_sum;
+    logic [3:1]      carry;
 
     clock_gate u_count_gate (
       .clk         (clk),
@@ -57,11 +61,21 @@ module core_counters (
       .gated_clk   (count_clk)
     );
 
+    assign low_sum = {1'b0, value[0]} + 9'(increment[index]);
+    assign carry[1] = low_sum[8];
+    assign carry[2] = carry[1] & (&value[1]);
+    assign carry[3] = carry[2] & (&value[2]);
+
     always_ff @(posedge count_clk) begin
       if (reset) begin
         value <= '0;
       end else begin
-        value <= value + 32'(increment[index]);
+        value[0] <= low_sum[7:0];
+        for (int part = 1; part < 4; part++) begin
+          if (carry[part]) begin
+            value[part] <= value[part] + 8'd1;
+          end
+        end
       end
     end
 

@@ -29,9 +29,7 @@ module engine_if
 
   // WINDOW
   output logic [1:0][63:0]     lookup_low_select,
-  output logic [7:0]           lookup_high_select,
-  input  logic [1:0]           lookup_kind,
-  input  logic                 lookup_written,
+  input  logic [7:0]           lookup_group_written,
   output logic                 accepted_valid,
   output logic [SEQ_BITS-1:0]  accepted_seq,
 
@@ -60,7 +58,6 @@ module engine_if
   logic [ENTRY_BITS-1:0] second_entry;
   logic [ENTRY_BITS-1:0] even_entry;
   logic [ENTRY_BITS-1:0] odd_entry;
-  logic                  request_load;
   logic                  queue_pop;
 
   assign push_count = {1'b0, push_local[0]} + {1'b0, push_local[1]};
@@ -92,50 +89,85 @@ module engine_if
     assign queue_entry[entry] = entry_value;
   end
 
-  assign request_load = ~se_req_valid | se_req_ready;
-  assign queue_pop = request_load & (queue_count != '0);
+  // ENGINE REQUEST REGISTERS
+  // The port register is backed by a spare, and the queue pops only into an empty spare, so
+  // the pop needs no ready. The engine's ready arrives late and only decides the two
+  // registers' loads: a taken port register takes the spare, or the popped entry if the
+  // spare is empty, and a popped entry that the port register cannot take waits in the spare.
+  logic                  spare_valid;
+  logic [ENTRY_BITS-1:0] spare_entry;
+  logic [ENTRY_BITS-1:0] request_entry;
+  logic                  request_load;
+  logic                  spare_load;
+  logic                  taken;
+
+  assign queue_pop = ~spare_valid & (queue_count != '0);
   assign queue_free = (QUEUE_BITS+1)'(QUEUE_DEPTH) - queue_count;
+
+  assign taken = se_req_valid & se_req_ready;
+  assign request_load = taken | ~se_req_valid;
+  assign spare_load = queue_pop & ~request_load;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
       queue_count <= '0;
-      se_req_valid <= 1'b0;
     end else begin
       write_pointer <= write_pointer + QUEUE_BITS'(push_count);
       read_pointer <= read_pointer + QUEUE_BITS'(queue_pop);
       queue_count <= queue_count + (QUEUE_BITS+1)'(push_count) - (QUEUE_BITS+1)'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      se_req_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
       if (request_load) begin
-        se_req_valid <= queue_count != '0;
+        se_req_valid <= spare_valid | queue_pop;
+        spare_valid <= 1'b0;
+      end else if (spare_load) begin
+        spare_valid <= 1'b1;
       end
     end
   end
 
-  // ENGINE REQUEST REGISTER
-  logic                  request_clk;
-  logic [ENTRY_BITS-1:0] request_entry;
+  logic request_clk;
+  logic spare_clk;
 
   clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (queue_pop),
+    .enable      (request_load & (spare_valid | queue_pop)),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
   always_ff @(posedge request_clk) begin
-    request_entry <= queue_entry[read_pointer];
+    request_entry <= spare_valid ? spare_entry : queue_entry[read_pointer];
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_entry <= queue_entry[read_pointer];
   end
 
   assign se_req_seq = {{(16-SEQ_BITS){1'b0}}, request_entry[ENTRY_BITS-1:SLOT_BITS]};
   assign se_req_data = {{(WORD_BITS-SLOT_BITS){1'b0}}, request_entry[SLOT_BITS-1:0]};
-  assign request_sent = se_req_valid & se_req_ready;
 
   // ENGINE RESULT REGISTERS
   logic                 result_valid;
   logic                 result_clk;
   logic [15:0]          result_seq;
   logic [WORD_BITS-1:0] result_data;
+  logic [7:0]           lookup_high_select;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -164,53 +196,61 @@ module engine_if
     lookup_high_select <= 8'd1 << se_rsp_seq[8:6];
   end
 
-  // ACCEPTANCE
-  // An accepted result reaches the written flag two cycles later, so a repeat in between is
-  // caught by comparing with the results still on their way.
-  logic                 accept;
-  logic                 repeat_of_accepted;
-  logic                 stored_valid;
+  // LOOKUP SECOND STAGE
+  // The window selects within each group of 64 in the result cycle, and the written flags of
+  // the eight groups are registered with the result for the acceptance in the next cycle.
+  logic                 examined;
+  logic                 examined_clk;
+  logic [7:0]           group_written;
+  logic [7:0]           group_select;
+  logic                 seq_in_range;
   logic [SEQ_BITS-1:0]  stored_seq;
   logic [WORD_BITS-1:0] stored_data;
-  logic                 stored_clk;
-
-  assign repeat_of_accepted = (stored_valid & (stored_seq == result_seq[SEQ_BITS-1:0]))
-                            | (accepted_valid & (accepted_seq == result_seq[SEQ_BITS-1:0]));
-  assign accept = result_valid
-                & ~drain_active
-                & (result_seq[15:SEQ_BITS] == '0)
-                & (lookup_kind == KIND_LOCAL)
-                & ~lookup_written
-                & ~repeat_of_accepted;
-
-  // LOCAL STORE WRITE
-  logic examined;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stored_valid <= 1'b0;
       examined <= 1'b0;
     end else begin
-      stored_valid <= accept;
       examined <= result_valid;
     end
   end
 
-  assign result_dropped = examined & ~stored_valid;
-
-  clock_gate u_stored_gate (
+  clock_gate u_examined_gate (
     .clk         (clk),
     .enable      (result_valid),
     .test_enable (scan_en),
-    .gated_clk   (stored_clk)
+    .gated_clk   (examined_clk)
   );
 
-  always_ff @(posedge stored_clk) begin
+  always_ff @(posedge examined_clk) begin
+    group_written <= lookup_group_written;
+    group_select <= lookup_high_select;
+    seq_in_range <= result_seq[15:SEQ_BITS] == '0;
     stored_seq <= result_seq[SEQ_BITS-1:0];
     stored_data <= result_data;
   end
 
-  assign store_write_enable = stored_valid;
+  // ACCEPTANCE
+  // The written flag is clear only for a local request in flight whose result has not been
+  // taken. An accepted result reaches that flag two cycles after the acceptance, so a repeat
+  // in between is caught by comparing with the two acceptances still on their way.
+  logic                accept;
+  logic                written;
+  logic                repeat_of_accepted;
+  logic                older_valid;
+  logic [SEQ_BITS-1:0] older_seq;
+
+  assign written = |(group_written & group_select);
+  assign repeat_of_accepted = (accepted_valid & (accepted_seq == stored_seq))
+                            | (older_valid & (older_seq == stored_seq));
+  assign accept = examined
+                & ~drain_active
+                & seq_in_range
+                & ~written
+                & ~repeat_of_accepted;
+
+  // LOCAL STORE WRITE
+  assign store_write_enable = accept;
   assign store_write_address = stored_seq;
   assign store_write_data = stored_data;
 
@@ -218,13 +258,34 @@ module engine_if
   always_ff @(posedge clk) begin
     if (reset) begin
       accepted_valid <= 1'b0;
+      older_valid <= 1'b0;
     end else begin
-      accepted_valid <= stored_valid;
+      accepted_valid <= accept;
+      older_valid <= accepted_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     accepted_seq <= stored_seq;
+    older_seq <= accepted_seq;
   end
+
+  // EVENTS
+  // Registered here, off the long wires to the counters.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_sent <= 1'b0;
+      result_dropped <= 1'b0;
+    end else begin
+      request_sent <= taken;
+      result_dropped <= examined & ~accept;
+    end
+  end
+
+  // CHECKS
+  spare_behind_port: assert property (@(posedge clk) disable iff (reset)
+    !spare_valid || se_req_valid);
+  pop_into_empty_spare: assert property (@(posedge clk) disable iff (reset)
+    !queue_pop || !spare_valid);
 
 endmodule

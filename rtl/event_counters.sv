@@ -19,6 +19,26 @@ module event_counters #(
   // chain and leaves the upper half unclocked nearly all the time.
   logic [COUNT*32-1:0] count;
 
+  // Plus one with the carries looked ahead in nibbles. Left as a plain add,
+  // the half was built as a ripple chain that missed the clock once placed.
+  function automatic logic [15:0] plus_one(input logic [15:0] value);
+    logic [3:0] nibble_full;
+    logic       carry_in;
+    for (int n = 0; n < 4; n++) begin
+      nibble_full[n] = &value[n*4 +: 4];
+    end
+    for (int k = 0; k < 16; k++) begin
+      carry_in = 1'b1;
+      for (int n = 0; n < k / 4; n++) begin
+        carry_in = carry_in & nibble_full[n];
+      end
+      for (int j = (k / 4) * 4; j < k; j++) begin
+        carry_in = carry_in & value[j];
+      end
+      plus_one[k] = value[k] ^ carry_in;
+    end
+  endfunction
+
   for (genvar i = 0; i < COUNT; i++) begin : g_counter
     logic        carry;
     logic        low_clk;
@@ -46,7 +66,7 @@ module event_counters #(
       if (reset) begin
         low <= '0;
       end else begin
-        low <= low + 16'd1;
+        low <= plus_one(low);
       end
     end
 
@@ -54,7 +74,7 @@ module event_counters #(
       if (reset) begin
         high <= '0;
       end else begin
-        high <= high + 16'd1;
+        high <= plus_one(high);
       end
     end
 

@@ -5,7 +5,8 @@ module first_set_index #(
 ) (
   input  logic [WIDTH-1:0]      bits,
   output logic                  found,
-  output logic [INDEX_BITS-1:0] index
+  output logic [INDEX_BITS-1:0] index,
+  output logic [WIDTH-1:0]      first       // the same bit, one-hot
 );
 
   // TREE IN HEAP ORDER, BIT i AT NODE WIDTH-1+i
@@ -27,5 +28,16 @@ module first_set_index #(
 
   assign found = node_found[0];
   assign index = node_index[0];
+
+  // ONE-HOT BY A PREFIX OR IN LOG STEPS
+  logic [INDEX_BITS:0][WIDTH-1:0] prefix;
+
+  assign prefix[0] = bits;
+
+  for (genvar step = 0; step < INDEX_BITS; step++) begin : gen_prefix
+    assign prefix[step+1] = prefix[step] | (prefix[step] << (1 << step));
+  end
+
+  assign first = bits & ~(prefix[INDEX_BITS] << 1);
 
 endmodule

@@ -66,14 +66,36 @@ module forward_packer
 
   // A word offered while the FIFO is in its reset handshake is lost, and its requests time out.
   assign dn_tx_fifo_write_enable = word_valid & dn_tx_fifo_write_ready;
-  assign forwarded = dn_tx_fifo_write_enable ? {word_pair, ~word_pair} : 2'b00;
 
   // Write position, modulo 256 as the FIFO counts it, restarting with the FIFO after a flush.
+  // It follows the FIFO one cycle late, from registered copies of the write and the ready,
+  // which keeps the FIFO's ready off the adder. Timed-out requests were written long before.
+  logic position_ready;
+  logic position_write;
+  logic position_pair;
+
   always_ff @(posedge clk) begin
-    if (reset | ~dn_tx_fifo_write_ready) begin
+    if (reset) begin
+      position_ready <= 1'b0;
+      position_write <= 1'b0;
+    end else begin
+      position_ready <= dn_tx_fifo_write_ready;
+      position_write <= dn_tx_fifo_write_enable;
+    end
+  end
+
+  // The forwarded count takes its event from the same registers.
+  assign forwarded = position_write ? {position_pair, ~position_pair} : 2'b00;
+
+  always_ff @(posedge clk) begin
+    position_pair <= word_pair;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | ~position_ready) begin
       write_position <= '0;
     end else begin
-      write_position <= write_position + 8'(dn_tx_fifo_write_enable);
+      write_position <= write_position + 8'(position_write);
     end
   end
 

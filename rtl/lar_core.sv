@@ -78,14 +78,22 @@ module lar_core
   localparam int ENTRY_BITS = TAG_BITS + SEQ_BITS;
 
   // DRAIN TIME AFTER RESET
+  // The engine interface and the matcher get copies of the flag of their own, to be placed
+  // next to them.
   logic [15:0] drain_left;
+  logic        drain_engine;
+  logic        drain_matcher;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       drain_left <= drain_cycles;
       drain_active <= 1'b1;
+      drain_engine <= 1'b1;
+      drain_matcher <= 1'b1;
     end else begin
       drain_active <= drain_left != 16'd0;
+      drain_engine <= drain_left != 16'd0;
+      drain_matcher <= drain_left != 16'd0;
       if (drain_left != 16'd0) begin
         drain_left <= drain_left - 16'd1;
       end
@@ -201,48 +209,49 @@ module lar_core
   logic [SEQ_BITS-1:0] head;
   logic                head_ready;
   logic [63:0]         merge_low_select;
+  logic [63:0]         ready_low_select;
+  logic [7:0]          ready_high_select;
   logic [7:0][2+TAG_BITS-1:0] merge_group;
   logic                clear_valid;
   logic [SEQ_BITS-1:0] clear_seq;
   logic                release_entry;
   logic [1:0][63:0]    engine_low_select;
-  logic [7:0]          engine_high_select;
-  logic [1:0]          engine_kind;
-  logic                engine_written;
+  logic [7:0]          engine_group_written;
   logic                engine_set_valid;
   logic [SEQ_BITS-1:0] engine_set_seq;
   logic                response_set_valid;
   logic [SEQ_BITS-1:0] response_set_seq;
 
   reorder_window u_reorder_window (
-    .clk                (clk),
-    .reset              (reset),
-    .scan_en            (scan_en),
-    .alloc_used         (alloc_used),
-    .alloc_kind         (class_kind),
-    .alloc_tag          (record_tags),
-    .slot0_seq          (slot0_seq),
-    .slot1_seq          (slot1_seq),
-    .free_entries       (window_free),
-    .release_entry      (release_entry),
-    .head               (head),
-    .head_ready         (head_ready),
-    .merge_low_select   (merge_low_select),
-    .merge_group        (merge_group),
-    .clear_valid        (clear_valid),
-    .clear_seq          (clear_seq),
-    .engine_low_select  (engine_low_select),
-    .engine_high_select (engine_high_select),
-    .engine_kind        (engine_kind),
-    .engine_written     (engine_written),
-    .engine_set_valid   (engine_set_valid),
-    .engine_set_seq     (engine_set_seq),
-    .response_set_valid (response_set_valid),
-    .response_set_seq   (response_set_seq)
+    .clk                  (clk),
+    .reset                (reset),
+    .scan_en              (scan_en),
+    .alloc_used           (alloc_used),
+    .alloc_kind           (class_kind),
+    .alloc_tag            (record_tags),
+    .slot0_seq            (slot0_seq),
+    .slot1_seq            (slot1_seq),
+    .free_entries         (window_free),
+    .release_entry        (release_entry),
+    .head                 (head),
+    .ready_low_select     (ready_low_select),
+    .ready_high_select    (ready_high_select),
+    .head_ready           (head_ready),
+    .merge_low_select     (merge_low_select),
+    .merge_group          (merge_group),
+    .clear_valid          (clear_valid),
+    .clear_seq            (clear_seq),
+    .engine_low_select    (engine_low_select),
+    .engine_group_written (engine_group_written),
+    .engine_set_valid     (engine_set_valid),
+    .engine_set_seq       (engine_set_seq),
+    .response_set_valid   (response_set_valid),
+    .response_set_seq     (response_set_seq)
   );
 
   // TAG POOL
-  logic [TAG_BITS-1:0] lookup_tag;
+  logic [15:0]         lookup_high_select;
+  logic [15:0]         lookup_low_select;
   logic                lookup_awaiting;
   logic                expired_valid;
   logic [TAG_BITS-1:0] expired_tag;
@@ -254,26 +263,28 @@ module lar_core
   logic [7:0]          dn_write_position;
 
   tag_pool u_tag_pool (
-    .clk             (clk),
-    .reset           (reset),
-    .tick_period     (tick_period),
-    .timeout         (timeout),
-    .alloc_forward   (alloc_forward),
-    .slot0_tag       (slot0_tag),
-    .slot1_tag       (slot1_tag),
-    .bank_free       (bank_free),
-    .lookup_tag      (lookup_tag),
-    .lookup_awaiting (lookup_awaiting),
-    .expired_valid   (expired_valid),
-    .expired_tag     (expired_tag),
-    .claim_valid     (claim_valid),
-    .claim_timeout   (claim_timeout),
-    .claim_tag       (claim_tag),
-    .release_valid   (release_tag_valid),
-    .release_tag     (release_tag),
-    .write_position  (dn_write_position),
-    .read_count      (dn_tx_fifo_write_read_count),
-    .fifo_ready      (dn_tx_fifo_write_ready)
+    .clk                (clk),
+    .reset              (reset),
+    .scan_en            (scan_en),
+    .tick_period        (tick_period),
+    .timeout            (timeout),
+    .alloc_forward      (alloc_forward),
+    .slot0_tag          (slot0_tag),
+    .slot1_tag          (slot1_tag),
+    .bank_free          (bank_free),
+    .lookup_high_select (lookup_high_select),
+    .lookup_low_select  (lookup_low_select),
+    .lookup_awaiting    (lookup_awaiting),
+    .expired_valid      (expired_valid),
+    .expired_tag        (expired_tag),
+    .claim_valid        (claim_valid),
+    .claim_timeout      (claim_timeout),
+    .claim_tag          (claim_tag),
+    .release_valid      (release_tag_valid),
+    .release_tag        (release_tag),
+    .write_position     (dn_write_position),
+    .read_count         (dn_tx_fifo_write_read_count),
+    .fifo_ready         (dn_tx_fifo_write_ready)
   );
 
   // TAG TABLE, BANK BY TAG LSB
@@ -314,34 +325,32 @@ module lar_core
   logic                 engine_dropped;
 
   engine_if #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_engine_if (
-    .clk                 (clk),
-    .reset               (reset),
-    .scan_en             (scan_en),
-    .drain_active        (drain_active),
-    .push_local          (alloc_local),
-    .alloc_word          (class_word),
-    .slot0_seq           (slot0_seq),
-    .slot1_seq           (slot1_seq),
-    .queue_free          (queue_free),
-    .se_req_valid        (se_req_valid),
-    .se_req_seq          (se_req_seq),
-    .se_req_data         (se_req_data),
-    .se_req_ready        (se_req_ready),
-    .se_rsp_valid        (se_rsp_valid),
-    .se_rsp_seq          (se_rsp_seq),
-    .se_rsp_data         (se_rsp_data),
-    .se_rsp_ready        (se_rsp_ready),
-    .lookup_low_select   (engine_low_select),
-    .lookup_high_select  (engine_high_select),
-    .lookup_kind         (engine_kind),
-    .lookup_written      (engine_written),
-    .accepted_valid      (engine_set_valid),
-    .accepted_seq        (engine_set_seq),
-    .store_write_enable  (local_write_enable),
-    .store_write_address (local_write_address),
-    .store_write_data    (local_write_data),
-    .request_sent        (local_sent),
-    .result_dropped      (engine_dropped)
+    .clk                  (clk),
+    .reset                (reset),
+    .scan_en              (scan_en),
+    .drain_active         (drain_engine),
+    .push_local           (alloc_local),
+    .alloc_word           (class_word),
+    .slot0_seq            (slot0_seq),
+    .slot1_seq            (slot1_seq),
+    .queue_free           (queue_free),
+    .se_req_valid         (se_req_valid),
+    .se_req_seq           (se_req_seq),
+    .se_req_data          (se_req_data),
+    .se_req_ready         (se_req_ready),
+    .se_rsp_valid         (se_rsp_valid),
+    .se_rsp_seq           (se_rsp_seq),
+    .se_rsp_data          (se_rsp_data),
+    .se_rsp_ready         (se_rsp_ready),
+    .lookup_low_select    (engine_low_select),
+    .lookup_group_written (engine_group_written),
+    .accepted_valid       (engine_set_valid),
+    .accepted_seq         (engine_set_seq),
+    .store_write_enable   (local_write_enable),
+    .store_write_address  (local_write_address),
+    .store_write_data     (local_write_data),
+    .request_sent         (local_sent),
+    .result_dropped       (engine_dropped)
   );
 
   result_store #(.ROWS(4)) u_local_store (
@@ -391,13 +400,14 @@ module lar_core
     .clk                    (clk),
     .reset                  (reset),
     .scan_en                (scan_en),
-    .drain_active           (drain_active),
+    .drain_active           (drain_matcher),
     .dn_rx_fifo_read_enable (dn_rx_fifo_read_enable),
     .dn_rx_fifo_read_valid  (dn_rx_fifo_read_valid),
     .dn_rx_fifo_read_data   (dn_rx_fifo_read_data),
     .dn_rx_fifo_read_count  (dn_rx_fifo_read_count),
     .dn_rx_fifo_read_ready  (dn_rx_fifo_read_ready),
-    .lookup_tag             (lookup_tag),
+    .lookup_high_select     (lookup_high_select),
+    .lookup_low_select      (lookup_low_select),
     .lookup_awaiting        (lookup_awaiting),
     .expired_valid          (expired_valid),
     .expired_tag            (expired_tag),
@@ -435,6 +445,8 @@ module lar_core
     .reset                     (reset),
     .scan_en                   (scan_en),
     .head                      (head),
+    .ready_low_select          (ready_low_select),
+    .ready_high_select         (ready_high_select),
     .head_ready                (head_ready),
     .record_low_select         (merge_low_select),
     .record_group              (merge_group),

@@ -49,6 +49,6 @@ package lar_pkg;
   localparam logic [1:0] KIND_NO_MATCH = 2'd3;
 
   // CLASSIFIER
-  localparam int CLASSIFY_STAGES = 3;  // in_valid to out_valid, core cycles
+  localparam int CLASSIFY_STAGES = 4;  // in_valid to out_valid, core cycles
 
 endpackage

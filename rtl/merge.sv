@@ -8,6 +8,8 @@ module merge
 
   // WINDOW
   output logic [SEQ_BITS-1:0]  head,
+  output logic [63:0]          ready_low_select,
+  output logic [7:0]           ready_high_select,
   input  logic                 head_ready,
   output logic [63:0]          record_low_select,
   input  logic [7:0][2+TAG_BITS-1:0] record_group,
@@ -41,18 +43,30 @@ module merge
   // HEAD ADVANCE
   // room says that the FIFO keeps a free entry for one more issue, counting the issues still
   // in the pipeline or not yet seen in the free count. It is worked out a cycle ahead for
-  // both outcomes of this cycle's issue, so the head loop only selects between them.
-  logic       room;
-  logic       issue;
-  logic [7:0] fifo_free;
-  logic [2:0] pending;
-  logic       write_seen;
+  // both outcomes of this cycle's issue, from the free count compared in its own register
+  // against every value the pending count can take, so the head loop only selects.
+  logic                room;
+  logic                issue;
+  logic [8:0]          free_above;     // free count above 0 to 8
+  logic [2:0]          pending;
+  logic [2:0]          pending_kept;
+  logic [2:0]          pending_issued;
+  logic                room_kept;
+  logic                room_issued;
+  logic [SEQ_BITS-1:0] head_next;
+  logic                write_seen;
 
   assign issue = head_ready & room;
-  assign open_cycle = issue;
+  assign head_next = head + SEQ_BITS'(1);
+  assign pending_kept = pending - 3'(write_seen);
+  assign pending_issued = pending_kept + 3'd1;
+  assign room_kept = free_above[4'(pending)];
+  assign room_issued = free_above[4'(pending) + 4'd1];
 
   always_ff @(posedge clk) begin
-    fifo_free <= host_tx_fifo_write_free;
+    for (int level = 0; level < 9; level++) begin
+      free_above[level] <= host_tx_fifo_write_free > 8'(level);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -61,13 +75,19 @@ module merge
       room <= 1'b0;
       pending <= '0;
     end else begin
-      head <= head + SEQ_BITS'(issue);
-      pending <= pending + 3'(issue) - 3'(write_seen);
-      if (issue) begin
-        room <= host_tx_fifo_write_ready & (fifo_free > 8'(pending) + 8'd1);
-      end else begin
-        room <= host_tx_fifo_write_ready & (fifo_free > 8'(pending));
-      end
+      head <= issue ? head_next : head;
+      pending <= issue ? pending_issued : pending_kept;
+      room <= host_tx_fifo_write_ready & (issue ? room_issued : room_kept);
+    end
+  end
+
+  // The open cycle event is registered here, so that the head loop does not drive the long
+  // wire to the counters.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_cycle <= 1'b0;
+    end else begin
+      open_cycle <= issue;
     end
   end
 
@@ -75,14 +95,21 @@ module merge
   // selects within each group of 64 in the head cycle, the merge among the groups next cycle.
   logic [7:0] record_high_select;
 
+  // A second copy of the selects takes the head's ready flag.
   always_ff @(posedge clk) begin
     if (reset) begin
       record_low_select <= 64'd1;
       record_high_select <= 8'd1;
+      ready_low_select <= 64'd1;
+      ready_high_select <= 8'd1;
     end else if (issue) begin
       record_low_select <= {record_low_select[62:0], record_low_select[63]};
+      ready_low_select <= {ready_low_select[62:0], ready_low_select[63]};
       if (record_low_select[63]) begin
         record_high_select <= {record_high_select[6:0], record_high_select[7]};
+      end
+      if (ready_low_select[63]) begin
+        ready_high_select <= {ready_high_select[6:0], ready_high_select[7]};
       end
     end
   end

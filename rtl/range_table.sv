@@ -75,49 +75,28 @@ module range_table #(
     assign table_valid[e] = valid;
   end
 
-  // READ-BACK REGISTER
-  // The read-back is registered so that the wide mux stays inside the core
-  // cycle. A commit to the entry being read is forwarded into it, so the
-  // register is never behind the table when hclk samples it.
-  logic [23:0] read_low;
-  logic [23:0] read_high;
-  logic [1:0]  read_action;
-  logic        read_valid;
-  logic        read_forward;
+  // READ-BACK SELECT
+  // The index is kept here as a one-hot register and the selected entry goes
+  // out without a register, so that a load straight after an index write or a
+  // commit, one hclk cycle later, already sees the entry.
+  logic [ENTRIES-1:0] read_select;
 
-  always_comb begin
-    read_low = '0;
-    read_high = '0;
-    read_action = '0;
-    read_valid = 1'b0;
+  always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      logic selected;
-      selected = (entry_index == 7'(e));
-      read_low = read_low | ({24{selected}} & table_low[e*24 +: 24]);
-      read_high = read_high | ({24{selected}} & table_high[e*24 +: 24]);
-      read_action = read_action | ({2{selected}} & table_action[e*2 +: 2]);
-      read_valid = read_valid | (selected & table_valid[e]);
+      read_select[e] <= entry_index == 7'(e);
     end
   end
 
-  assign read_forward = commit_request && (commit_index == entry_index) && (32'(commit_index) < 32'(ENTRIES));
-
-  always_ff @(posedge clk) begin
-    if (read_forward) begin
-      entry_low <= commit_low;
-      entry_high <= commit_high;
-      entry_action <= commit_action;
-    end else begin
-      entry_low <= read_low;
-      entry_high <= read_high;
-      entry_action <= read_action;
-    end
-    if (reset) begin
-      entry_valid <= 1'b0;
-    end else if (read_forward) begin
-      entry_valid <= commit_valid;
-    end else begin
-      entry_valid <= read_valid;
+  always_comb begin
+    entry_low = '0;
+    entry_high = '0;
+    entry_action = '0;
+    entry_valid = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_low = entry_low | ({24{read_select[e]}} & table_low[e*24 +: 24]);
+      entry_high = entry_high | ({24{read_select[e]}} & table_high[e*24 +: 24]);
+      entry_action = entry_action | ({2{read_select[e]}} & table_action[e*2 +: 2]);
+      entry_valid = entry_valid | (read_select[e] & table_valid[e]);
     end
   end
 

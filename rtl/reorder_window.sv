@@ -17,6 +17,8 @@ module reorder_window
 
   // MERGE
   input  logic [SEQ_BITS-1:0] head,
+  input  logic [63:0]         ready_low_select,     // one-hot of the head, lower six bits
+  input  logic [7:0]          ready_high_select,    // and upper three
   output logic                head_ready,
   input  logic [63:0]         merge_low_select,
   output logic [7:0][2+TAG_BITS-1:0] merge_group,
@@ -25,9 +27,7 @@ module reorder_window
 
   // ENGINE RESULTS
   input  logic [1:0][63:0]    engine_low_select,   // one copy for each half of the window
-  input  logic [7:0]          engine_high_select,
-  output logic [1:0]          engine_kind,
-  output logic                engine_written,
+  output logic [7:0]          engine_group_written,
   input  logic                engine_set_valid,
   input  logic [SEQ_BITS-1:0] engine_set_seq,
 
@@ -183,9 +183,9 @@ module reorder_window
   end
 
   // LOOKUPS
-  // Lookups take one-hot selects of the sequence's lower six and upper three bits from
-  // registers, so that no decode sits in front of the 512-way select. The merge takes the
-  // eight groups of the lower select and finishes the select in its next cycle.
+  // Lookups take one-hot selects of the sequence's lower six bits from registers, so that no
+  // decode sits in front of the select. The merge and the engine interface take the eight
+  // groups of the lower select and finish the select in their next cycle.
   function automatic logic [7:0][RECORD_BITS:0] select_group(
     input logic [WINDOW-1:0][RECORD_BITS:0] entries,
     input logic [1:0][63:0]                 low_select
@@ -201,38 +201,35 @@ module reorder_window
     return group;
   endfunction
 
-  logic [WINDOW-1:0][RECORD_BITS:0] entry_state;
   logic [WINDOW-1:0][RECORD_BITS:0] entry_record;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0][RECORD_BITS:0]        merge_state;    // constant zero written flag
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [7:0][RECORD_BITS:0]        engine_group;
-  logic [RECORD_BITS:0]             engine_entry;
 
   for (genvar entry = 0; entry < WINDOW; entry++) begin : gen_state
-    assign entry_state[entry] = {written[entry], record[entry]};
     assign entry_record[entry] = {1'b0, record[entry]};
   end
 
   assign merge_state = select_group(entry_record, {2{merge_low_select}});
-  assign engine_group = select_group(entry_state, engine_low_select);
 
   for (genvar high = 0; high < 8; high++) begin : gen_group
     assign merge_group[high] = merge_state[high][RECORD_BITS-1:0];
+    assign engine_group_written[high] = |(written[64*high +: 64] & engine_low_select[high/4]);
   end
 
-  always_comb begin
-    engine_entry = '0;
-    for (int high = 0; high < 8; high++) begin
-      engine_entry = engine_entry | (engine_group[high] & {(RECORD_BITS+1){engine_high_select[high]}});
-    end
+  // The head's ready flag is taken through the merge's one-hot selects of the head, which
+  // load each select bit with only eight gates.
+  logic [7:0] group_ready;
+
+  for (genvar high = 0; high < 8; high++) begin : gen_group_ready
+    assign group_ready[high] = |(ready[64*high +: 64] & ready_low_select);
   end
 
-  assign head_ready = ready[head];
-  assign engine_kind = engine_entry[RECORD_BITS-1 -: 2];
-  assign engine_written = engine_entry[RECORD_BITS];
+  assign head_ready = |(group_ready & ready_high_select);
 
   // CHECKS
+  ready_select_follows_head: assert property (@(posedge clk) disable iff (reset)
+    (ready_low_select == 64'd1 << head[5:0]) && (ready_high_select == 8'd1 << head[8:6]));
   allocation_fits: assert property (@(posedge clk) disable iff (reset)
     free_entries >= (SEQ_BITS+1)'(alloc_count));
   ready_set_once: assert property (@(posedge clk) disable iff (reset)

@@ -15,7 +15,8 @@ module response_matcher
   input  logic                           dn_rx_fifo_read_ready,
 
   // TAG POOL
-  output logic [TAG_BITS-1:0]            lookup_tag,
+  output logic [15:0]                    lookup_high_select,
+  output logic [15:0]                    lookup_low_select,
   input  logic                           lookup_awaiting,
   input  logic                           expired_valid,
   input  logic [TAG_BITS-1:0]            expired_tag,
@@ -55,21 +56,48 @@ module response_matcher
     end
   end
 
+  // RESPONSE REGISTER
+  // The word comes straight from the FIFO's memories, so its tag is registered before the
+  // 256-way lookup, also as one-hot selects of its two halves. The payload follows in two
+  // registers, one for each cycle to the store.
+  logic                      word_clk;
+  logic                      response_valid;
+  logic [TAG_BITS-1:0]       response_tag;
+  logic [7:0]                word_status;
+  logic [RESULT_TAG_LSB-1:0] word_payload;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= dn_rx_fifo_read_valid;
+    end
+  end
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (dn_rx_fifo_read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    response_tag <= dn_rx_fifo_read_data[RESULT_TAG_LSB +: TAG_BITS];
+    lookup_high_select <= 16'd1 << dn_rx_fifo_read_data[RESULT_TAG_LSB+4 +: 4];
+    lookup_low_select <= 16'd1 << dn_rx_fifo_read_data[RESULT_TAG_LSB +: 4];
+    word_status <= dn_rx_fifo_read_data[RESULT_STATUS_LSB +: 8];
+    word_payload <= dn_rx_fifo_read_data[RESULT_TAG_LSB-1:0];
+  end
+
   // CLAIM
   // A claim reaches the tag pool one cycle later and the expired search sees it one more
   // cycle after that, so both are compared here against the claims still on their way.
-  logic                response_valid;
-  logic [TAG_BITS-1:0] response_tag;
   logic                response_claim;
   logic                timeout_claim;
   logic                expired_stale;
   logic                older_claim_valid;
   logic [TAG_BITS-1:0] older_claim_tag;
   logic [TAG_BITS-1:0] table_tag;
-
-  assign response_valid = dn_rx_fifo_read_valid;
-  assign response_tag = dn_rx_fifo_read_data[RESULT_TAG_LSB +: TAG_BITS];
-  assign lookup_tag = response_tag;
 
   assign response_claim = response_valid
                         & ~drain_active
@@ -79,8 +107,16 @@ module response_matcher
                        | (older_claim_valid & (older_claim_tag == expired_tag));
   assign timeout_claim = ~response_valid & expired_valid & ~expired_stale;
 
-  assign response_dropped = response_valid & ~response_claim;
-  assign timeout_made = timeout_claim;
+  // Events are registered here, off the long wires to the counters.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      response_dropped <= 1'b0;
+      timeout_made <= 1'b0;
+    end else begin
+      response_dropped <= response_valid & ~response_claim;
+      timeout_made <= timeout_claim;
+    end
+  end
 
   // Timeouts take the tag table port only in cycles without a response word.
   assign table_tag = response_valid ? response_tag : expired_tag;
@@ -101,9 +137,9 @@ module response_matcher
     claim_tag <= table_tag;
   end
 
-  // RESPONSE REGISTER, WITHOUT THE TAG FIELD
-  logic                   response_clk;
-  logic [7:0]             response_status;
+  // RESPONSE PAYLOAD AT THE CLAIM
+  logic                      response_clk;
+  logic [7:0]                response_status;
   logic [RESULT_TAG_LSB-1:0] response_payload;
 
   clock_gate u_response_gate (
@@ -114,8 +150,8 @@ module response_matcher
   );
 
   always_ff @(posedge response_clk) begin
-    response_status <= dn_rx_fifo_read_data[RESULT_STATUS_LSB +: 8];
-    response_payload <= dn_rx_fifo_read_data[RESULT_TAG_LSB-1:0];
+    response_status <= word_status;
+    response_payload <= word_payload;
   end
 
   // FORWARDED STORE WRITE

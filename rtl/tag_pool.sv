@@ -4,6 +4,7 @@ module tag_pool
 (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 scan_en,
 
   // CONFIGURATION
   input  logic [15:0]          tick_period,
@@ -16,7 +17,8 @@ module tag_pool
   output logic [1:0][7:0]      bank_free,
 
   // RESPONSE MATCHING
-  input  logic [TAG_BITS-1:0]  lookup_tag,
+  input  logic [15:0]          lookup_high_select,    // one-hot of the tag's upper four bits
+  input  logic [15:0]          lookup_low_select,     // and of its lower four
   output logic                 lookup_awaiting,
   output logic                 expired_valid,
   output logic [TAG_BITS-1:0]  expired_tag,
@@ -56,6 +58,15 @@ module tag_pool
     return hot;
   endfunction
 
+  // SELECT BY ONE-HOT NIBBLES
+  function automatic logic select_by_nibbles(input logic [TAGS-1:0] flags, input logic [15:0] high, input logic [15:0] low);
+    logic [15:0] group;
+    for (int upper = 0; upper < 16; upper++) begin
+      group[upper] = |(flags[16*upper +: 16] & low);
+    end
+    return |(group & high);
+  endfunction
+
   // TAG STATE
   logic [TAGS-1:0] allocated;
   logic [TAGS-1:0] awaiting;
@@ -65,29 +76,43 @@ module tag_pool
   logic [TAGS-1:0] generation;
   logic [3:0]      ticks_left [TAGS];
 
-  // TICK
+  // LOCAL COPIES OF THE CONFIGURATION
+  // The registers come from the bus clock and fan out to every tag, so the pool takes its own
+  // copies. A change takes effect one cycle later.
   logic        timeout_enabled;
-  logic [15:0] tick_count;
-  logic        tick;
+  logic [15:0] tick_limit;     // TICK_PERIOD-1
+  logic [3:0]  timeout_ticks;
+  logic        timeout_off;
 
-  assign timeout_enabled = (timeout != 4'd0) & (tick_period != 16'd0);
+  always_ff @(posedge clk) begin
+    timeout_enabled <= (timeout != 4'd0) & (tick_period != 16'd0);
+    tick_limit <= tick_period - 16'd1;
+    timeout_ticks <= timeout;
+    timeout_off <= timeout == 4'd0;
+  end
+
+  // TICK
+  // A count down from TICK_PERIOD-1, so that the end of a period is a zero detect.
+  logic [15:0] tick_left;
+  logic        tick;
 
   always_ff @(posedge clk) begin
     if (reset | ~timeout_enabled) begin
-      tick_count <= '0;
+      tick_left <= tick_limit;
       tick <= 1'b0;
-    end else if (tick_count >= tick_period - 16'd1) begin
-      tick_count <= '0;
+    end else if (tick_left == 16'd0) begin
+      tick_left <= tick_limit;
       tick <= 1'b1;
     end else begin
-      tick_count <= tick_count + 16'd1;
+      tick_left <= tick_left - 16'd1;
       tick <= 1'b0;
     end
   end
 
   // ALLOCATION
   // Each bank keeps a free tag ready. When it is taken the next one comes from the free map
-  // without it, so the search never waits for this cycle's allocation.
+  // without it, so the search never waits for this cycle's allocation. A lone forward goes to
+  // the bank with more free tags.
   logic [1:0]                 candidate_valid;
   logic [1:0][BANK_BITS-1:0]  candidate;
   logic [1:0]                 take;
@@ -98,44 +123,94 @@ module tag_pool
 
   assign both_forward = &alloc_forward;
   assign lone_forward = ^alloc_forward;
-  assign prefer_bank0 = bank_free[0] >= bank_free[1];
+
   assign take[0] = both_forward | (lone_forward & prefer_bank0);
   assign take[1] = both_forward | (lone_forward & ~prefer_bank0);
   assign lone_tag = prefer_bank0 ? {candidate[0], 1'b0} : {candidate[1], 1'b1};
   assign slot0_tag = both_forward ? {candidate[0], 1'b0} : lone_tag;
   assign slot1_tag = both_forward ? {candidate[1], 1'b1} : lone_tag;
 
+  // The candidate is kept one-hot as well, so that its mask in front of the search needs no
+  // decode.
+  localparam int PARTS     = BANK_TAGS / 16;
+  localparam int PART_BITS = $clog2(PARTS);
+
+  logic [1:0][BANK_TAGS-1:0] candidate_hot;
+
   for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
     logic [BANK_TAGS-1:0] free_map;
-    logic [BANK_TAGS-1:0] candidate_mask;
     logic                 next_found;
     logic [BANK_BITS-1:0] next_candidate;
+    logic [BANK_TAGS-1:0] next_hot;
 
     for (genvar index = 0; index < BANK_TAGS; index++) begin : gen_map
       assign free_map[index] = ~allocated[2*index+bank];
     end
 
-    assign candidate_mask = decode_index(candidate_valid[bank], candidate[bank]);
+    // Lowest free tag in each part of 16, then the lowest part.
+    logic [PARTS-1:0]       part_found;
+    logic [PARTS-1:0][3:0]  part_index;
+    logic [PARTS-1:0][15:0] part_first;
+    logic [PARTS-1:0]       part_chosen;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [PART_BITS-1:0]   part_number;    // the one-hot select is used instead
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    first_set_index #(.WIDTH(BANK_TAGS)) u_next_free (
-      .bits  (free_map & ~candidate_mask),
+    for (genvar part = 0; part < PARTS; part++) begin : gen_part
+      first_set_index #(.WIDTH(16)) u_part (
+        .bits  (free_map[16*part +: 16] & ~candidate_hot[bank][16*part +: 16]),
+        .found (part_found[part]),
+        .index (part_index[part]),
+        .first (part_first[part])
+      );
+
+      assign next_hot[16*part +: 16] = part_first[part] & {16{part_chosen[part]}};
+    end
+
+    first_set_index #(.WIDTH(PARTS)) u_next_free (
+      .bits  (part_found),
       .found (next_found),
-      .index (next_candidate)
+      .index (part_number),
+      .first (part_chosen)
     );
 
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        candidate_valid[bank] <= 1'b0;
-      end else if (take[bank] | ~candidate_valid[bank]) begin
-        candidate_valid[bank] <= next_found;
+    always_comb begin
+      next_candidate = '0;
+      for (int part = 0; part < PARTS; part++) begin
+        next_candidate = next_candidate | ({BANK_BITS{part_chosen[part]}} & {PART_BITS'(part), part_index[part]});
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (take[bank] | ~candidate_valid[bank]) begin
-        candidate[bank] <= next_candidate;
+    logic candidate_clk;
+
+    clock_gate u_candidate_gate (
+      .clk         (clk),
+      .enable      (reset | take[bank] | ~candidate_valid[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (candidate_clk)
+    );
+
+    logic                 valid_value;
+    logic [BANK_TAGS-1:0] hot_value;
+    logic [BANK_BITS-1:0] index_value;
+
+    always_ff @(posedge candidate_clk) begin
+      if (reset) begin
+        valid_value <= 1'b0;
+        hot_value <= '0;
+      end else begin
+        valid_value <= next_found;
+        hot_value <= next_hot;
       end
     end
+
+    always_ff @(posedge candidate_clk) begin
+      index_value <= next_candidate;
+    end
+
+    assign candidate_valid[bank] = valid_value;
+    assign candidate_hot[bank] = hot_value;
+    assign candidate[bank] = index_value;
   end
 
   // Awaiting starts one cycle after allocation, with the tag table write, so that a response
@@ -156,28 +231,72 @@ module tag_pool
   end
 
   // EXPIRED TAG SEARCH
-  // A search runs only in a cycle without a found tag, so the next search sees the state after
-  // a claim of the last one. A search may still find a tag whose claim is on its way here;
-  // the matcher drops such a stale find.
-  logic [TAGS-1:0]     expired;
-  logic                expired_found;
-  logic [TAG_BITS-1:0] expired_next;
+  // Two stages: the first finds the lowest expired tag in each group of 16, the second the
+  // lowest group. The first stage leaves out the tag of the claim now reaching the pool, and
+  // the matcher drops a find whose claim is still on its way from the last two cycles.
+  localparam int GROUPS     = TAGS / 16;
+  localparam int GROUP_BITS = $clog2(GROUPS);
 
-  for (genvar tag = 0; tag < TAGS; tag++) begin : gen_expired
-    assign expired[tag] = awaiting[tag] & (ticks_left[tag] == 4'd0);
+  logic [TAGS-1:0]        age_zero;     // ticks_left is zero
+  logic [TAGS-1:0]        expired;
+  logic [TAGS-1:0]        claim_clear;
+  logic [GROUPS-1:0]      expired_group_found;
+  logic [GROUPS-1:0][3:0] expired_group_index;
+  logic                   expired_found;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [GROUP_BITS-1:0]  expired_group;    // the one-hot select is used instead
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [GROUPS-1:0]      expired_group_first;
+  logic [TAG_BITS-1:0]    expired_next;
+
+  assign expired = awaiting & age_zero & {TAGS{timeout_enabled}};
+
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_expired_group
+    logic        found;
+    logic [3:0]  index;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] first;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    first_set_index #(.WIDTH(16)) u_group (
+      .bits  (expired[16*group +: 16] & ~claim_clear[16*group +: 16]),
+      .found (found),
+      .index (index),
+      .first (first)
+    );
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        expired_group_found[group] <= 1'b0;
+      end else begin
+        expired_group_found[group] <= found;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      expired_group_index[group] <= index;
+    end
   end
 
-  first_set_index #(.WIDTH(TAGS)) u_expired (
-    .bits  (expired & {TAGS{timeout_enabled}}),
+  first_set_index #(.WIDTH(GROUPS)) u_expired (
+    .bits  (expired_group_found),
     .found (expired_found),
-    .index (expired_next)
+    .index (expired_group),
+    .first (expired_group_first)
   );
+
+  always_comb begin
+    expired_next = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      expired_next = expired_next | ({TAG_BITS{expired_group_first[group]}} & {GROUP_BITS'(group), expired_group_index[group]});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       expired_valid <= 1'b0;
     end else begin
-      expired_valid <= expired_found & ~expired_valid;
+      expired_valid <= expired_found;
     end
   end
 
@@ -186,22 +305,63 @@ module tag_pool
   end
 
   // QUARANTINE RELEASE SEARCH
-  // One release every other cycle, so a search never sees the tag it released last.
-  logic [TAGS-1:0]     releasable;
-  logic                quarantine_found;
-  logic [TAG_BITS-1:0] quarantine_next;
-  logic                quarantine_valid;
-  logic [TAG_BITS-1:0] quarantine_tag;
+  // The same two stages, leaving out the tag released in this cycle. A release every other
+  // cycle at most, so that the find made from the state before the release is dropped.
+  logic [TAGS-1:0]        releasable;
+  logic [TAGS-1:0]        quarantine_free;
+  logic [GROUPS-1:0]      quarantine_group_found;
+  logic [GROUPS-1:0][3:0] quarantine_group_index;
+  logic                   quarantine_found;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [GROUP_BITS-1:0]  quarantine_group;    // the one-hot select is used instead
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [GROUPS-1:0]      quarantine_group_first;
+  logic [TAG_BITS-1:0]    quarantine_next;
+  logic                   quarantine_valid;
+  logic [TAG_BITS-1:0]    quarantine_tag;
 
-  for (genvar tag = 0; tag < TAGS; tag++) begin : gen_releasable
-    assign releasable[tag] = timed_out[tag] & left_fifo[tag] & merged[tag] & ((ticks_left[tag] == 4'd0) | ~timeout_enabled);
+  assign releasable = timed_out & left_fifo & merged & (age_zero | {TAGS{~timeout_enabled}});
+
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_quarantine_group
+    logic        found;
+    logic [3:0]  index;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] first;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    first_set_index #(.WIDTH(16)) u_group (
+      .bits  (releasable[16*group +: 16] & ~quarantine_free[16*group +: 16]),
+      .found (found),
+      .index (index),
+      .first (first)
+    );
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        quarantine_group_found[group] <= 1'b0;
+      end else begin
+        quarantine_group_found[group] <= found;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      quarantine_group_index[group] <= index;
+    end
   end
 
-  first_set_index #(.WIDTH(TAGS)) u_quarantine (
-    .bits  (releasable),
+  first_set_index #(.WIDTH(GROUPS)) u_quarantine (
+    .bits  (quarantine_group_found),
     .found (quarantine_found),
-    .index (quarantine_next)
+    .index (quarantine_group),
+    .first (quarantine_group_first)
   );
+
+  always_comb begin
+    quarantine_next = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      quarantine_next = quarantine_next | ({TAG_BITS{quarantine_group_first[group]}} & {GROUP_BITS'(group), quarantine_group_index[group]});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -228,8 +388,18 @@ module tag_pool
   logic       barrier_passed;
   logic       barrier_reached;
 
+  logic [7:0] read_copy;
+  logic       ready_copy;
+
+  // The FIFO's read count comes from the far side of the block, so a copy is taken first; it
+  // only makes the barrier pass a cycle later.
+  always_ff @(posedge clk) begin
+    read_copy <= read_count;
+    ready_copy <= fifo_ready;
+  end
+
   assign barrier_create = generation_pending & ~barrier_active;
-  assign barrier_reached = barrier_active & ~barrier_passed & (~fifo_ready | (read_count - barrier_position < 8'd128));
+  assign barrier_reached = barrier_active & ~barrier_passed & (~ready_copy | (read_copy - barrier_position < 8'd128));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -256,35 +426,47 @@ module tag_pool
   end
 
   // STATE EVENTS
-  // The merge's release is registered first, to keep the state lookup and the free count
-  // update off the merge's own timing.
+  // The merge's release is registered twice before it acts, first to bring it across from
+  // the merge and then with its timed-out flag looked up. The flag was set with the claim,
+  // long before the result reached the merge. A tag coming back a cycle later only delays
+  // its next allocation.
+  logic                arrived_valid;
+  logic [TAG_BITS-1:0] arrived_tag;
+  logic [15:0]         arrived_high;
+  logic [15:0]         arrived_low;
   logic                returned_valid;
   logic [TAG_BITS-1:0] returned_tag;
   logic                release_timed;
   logic [TAGS-1:0]     alloc_set;
   logic [TAGS-1:0]     await_set;
-  logic [TAGS-1:0]     claim_clear;
   logic [TAGS-1:0]     timeout_set;
   logic [TAGS-1:0]     merge_free;
   logic [TAGS-1:0]     merge_mark;
-  logic [TAGS-1:0]     quarantine_free;
   logic [TAGS-1:0]     left_set;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      arrived_valid <= 1'b0;
       returned_valid <= 1'b0;
     end else begin
-      returned_valid <= release_valid;
+      arrived_valid <= release_valid;
+      returned_valid <= arrived_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    returned_tag <= release_tag;
+    arrived_tag <= release_tag;
+    arrived_high <= 16'd1 << release_tag[7:4];
+    arrived_low <= 16'd1 << release_tag[3:0];
+    returned_tag <= arrived_tag;
+    release_timed <= select_by_nibbles(timed_out, arrived_high, arrived_low);
   end
 
-  assign release_timed = timed_out[returned_tag];
+  for (genvar index = 0; index < BANK_TAGS; index++) begin : gen_alloc_set
+    assign alloc_set[2*index] = take[0] & candidate_hot[0][index];
+    assign alloc_set[2*index+1] = take[1] & candidate_hot[1][index];
+  end
 
-  assign alloc_set = decode_tag(take[0], {candidate[0], 1'b0}) | decode_tag(take[1], {candidate[1], 1'b1});
   assign await_set = decode_tag(await_valid[0], {await_index[0], 1'b0}) | decode_tag(await_valid[1], {await_index[1], 1'b1});
   assign claim_clear = decode_tag(claim_valid, claim_tag);
   assign timeout_set = claim_clear & {TAGS{claim_timeout}};
@@ -311,31 +493,66 @@ module tag_pool
     generation <= (generation & ~timeout_set) | (timeout_set & {TAGS{current_generation}});
   end
 
-  // Ages count down from TIMEOUT, from the allocation and again from leaving the FIFO.
+  // AGES
+  // Ages count down from TIMEOUT, from the tag table write that follows the allocation and
+  // again from leaving the FIFO. age_zero follows ticks_left, so that no compare sits in front
+  // of the searches and the lookup.
   for (genvar tag = 0; tag < TAGS; tag++) begin : gen_age
     always_ff @(posedge clk) begin
-      if (alloc_set[tag] | left_set[tag]) begin
-        ticks_left[tag] <= timeout;
-      end else if (tick & (ticks_left[tag] != 4'd0)) begin
+      if (await_set[tag] | left_set[tag]) begin
+        ticks_left[tag] <= timeout_ticks;
+        age_zero[tag] <= timeout_off;
+      end else if (tick & ~age_zero[tag]) begin
         ticks_left[tag] <= ticks_left[tag] - 4'd1;
+        age_zero[tag] <= ticks_left[tag] == 4'd1;
       end
     end
   end
 
   // FREE COUNTS
-  for (genvar bank = 0; bank < 2; bank++) begin : gen_count
-    logic merge_returns;
-    logic quarantine_returns;
+  // The counts and the bank preference are worked out for every take of this cycle, and the
+  // take, which comes with the classifier's result, only selects.
+  logic [1:0] merge_returns;
+  logic [1:0] quarantine_returns;
 
-    assign merge_returns = returned_valid & ~release_timed & (returned_tag[0] == 1'(bank));
-    assign quarantine_returns = quarantine_valid & (quarantine_tag[0] == 1'(bank));
+  for (genvar bank = 0; bank < 2; bank++) begin : gen_count
+    logic [7:0] free_kept;
+
+    assign merge_returns[bank] = returned_valid & ~release_timed & (returned_tag[0] == 1'(bank));
+    assign quarantine_returns[bank] = quarantine_valid & (quarantine_tag[0] == 1'(bank));
+    assign free_kept = bank_free[bank] + 8'(merge_returns[bank]) + 8'(quarantine_returns[bank]);
 
     always_ff @(posedge clk) begin
       if (reset) begin
         bank_free[bank] <= 8'(BANK_TAGS);
       end else begin
-        bank_free[bank] <= bank_free[bank] - 8'(take[bank]) + 8'(merge_returns) + 8'(quarantine_returns);
+        bank_free[bank] <= take[bank] ? free_kept - 8'd1 : free_kept;
       end
+    end
+  end
+
+  // Bank 0's lead over bank 1 changes by -3 to 3 in a cycle. Its present lead is compared
+  // against every change.
+  logic [6:0] lead_enough;    // lead of at least 3 down to -3
+  logic [2:0] lead_returned;
+  logic [3:0] prefer_by_take;
+
+  for (genvar change = 0; change < 7; change++) begin : gen_lead
+    assign lead_enough[change] = 10'(bank_free[0]) + 10'd3 >= 10'(bank_free[1]) + 10'(change);
+  end
+
+  assign lead_returned = 3'd3 + 3'(merge_returns[1]) + 3'(quarantine_returns[1])
+                       - 3'(merge_returns[0]) - 3'(quarantine_returns[0]);
+
+  for (genvar taken = 0; taken < 4; taken++) begin : gen_prefer
+    assign prefer_by_take[taken] = lead_enough[lead_returned + 3'(taken & 1) - 3'(taken >> 1)];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prefer_bank0 <= 1'b1;
+    end else begin
+      prefer_bank0 <= prefer_by_take[take];
     end
   end
 
@@ -344,12 +561,22 @@ module tag_pool
   // cycle to make its timeout result.
   logic [TAGS-1:0] answerable;
 
-  assign answerable = awaiting & ~(expired & {TAGS{timeout_enabled}});
-  assign lookup_awaiting = answerable[lookup_tag];
+  assign answerable = awaiting & ~expired;
+  assign lookup_awaiting = select_by_nibbles(answerable, lookup_high_select, lookup_low_select);
 
   // CHECKS
+  logic [TAGS-1:0] ticks_zero;
+
+  for (genvar tag = 0; tag < TAGS; tag++) begin : gen_ticks_zero
+    assign ticks_zero[tag] = ticks_left[tag] == 4'd0;
+  end
+
   take_has_candidate: assert property (@(posedge clk) disable iff (reset)
     (take & ~candidate_valid) == 2'b00);
+  candidate_hot_bank0: assert property (@(posedge clk) disable iff (reset)
+    candidate_hot[0] == decode_index(candidate_valid[0], candidate[0]));
+  candidate_hot_bank1: assert property (@(posedge clk) disable iff (reset)
+    candidate_hot[1] == decode_index(candidate_valid[1], candidate[1]));
   tag_allocated_once: assert property (@(posedge clk) disable iff (reset)
     (alloc_set & allocated) == '0);
   claim_awaits: assert property (@(posedge clk) disable iff (reset)
@@ -358,5 +585,11 @@ module tag_pool
     !returned_valid || allocated[returned_tag]);
   release_answered: assert property (@(posedge clk) disable iff (reset)
     !returned_valid || !awaiting[returned_tag]);
+  prefer_follows_counts: assert property (@(posedge clk) disable iff (reset)
+    prefer_bank0 == (bank_free[0] >= bank_free[1]));
+  release_flag_steady: assert property (@(posedge clk) disable iff (reset)
+    !returned_valid || (release_timed == timed_out[returned_tag]));
+  age_zero_follows: assert property (@(posedge clk) disable iff (reset)
+    (awaiting & (age_zero ^ ticks_zero)) == '0);
 
 endmodule
