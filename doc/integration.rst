@@ -37,9 +37,11 @@ Link flow control
   128 - 8 - (25 + R). The reset value 64 allows R up to 31 words.
 - The same rule holds for the downstream link, with the round trip to the next
   device.
-- The next device must answer every request within TIMEOUT x TICK_PERIOD core
-  cycles of receiving it, or its answer is dropped and the host gets a timeout
-  result. DRAIN must exceed the longest time that a response or an engine
+- Every response must reach the router within (TIMEOUT - 1) x TICK_PERIOD
+  core cycles of its request leaving the router, link time included, or its
+  answer is dropped and the host gets a timeout result. The next device must
+  answer each request at most once: a late duplicate after the tag has been
+  reused would be taken as the answer to the tag's next owner. DRAIN must exceed the longest time that a response or an engine
   result can take.
 
 Power

@@ -216,7 +216,17 @@ which it is classified. The tag is released in one of two ways:
   FIFO, the request has left the downstream transmit FIFO, and TIMEOUT more
   ticks have passed since it left. A late response to the old request can
   therefore never be taken as the answer to the tag's next owner, as long as
-  the next device answers within TIMEOUT ticks of receiving a request.
+  every response reaches the router within TIMEOUT - 1 tick periods of its
+  request leaving the downstream transmit FIFO, link time included. The first
+  tick after the request leaves can come in the next cycle, hence the one
+  tick of margin.
+
+The next device must answer each request at most once. A second response with
+the same tag is dropped and counted while the tag still awaits its merge
+read, but once the tag has been released a late copy cannot be told from an
+answer to the tag's next owner, and would be taken as one. Only timed-out
+tags are held back in quarantine, because holding every answered tag for a
+timeout period would cap forwarding at 256 requests a period.
 
 The age of a tag counts from its allocation, so the time that a request waits
 in the downstream transmit FIFO counts toward its timeout. TIMEOUT = 0 or

@@ -213,8 +213,13 @@ Tags age on a tick of TICK_PERIOD core cycles and time out after TIMEOUT
 ticks. The reset values, 256 and 15, give 3,840 cycles (2.46 us). A timed-out
 tag is kept out of the pool until the merge has read its timeout result, its
 request has left the downstream transmit FIFO, and another TIMEOUT ticks have
-passed since it left (the second review's cases 1 and 2). The next device must
-answer within TIMEOUT ticks of receiving a request. After a core reset the
+passed since it left (the second review's cases 1 and 2). A response must
+reach the router within TIMEOUT - 1 tick periods of its request leaving the
+downstream transmit FIFO, and the next device must answer each request at most
+once. The protocol models showed that a duplicated response that arrives after
+its tag has been released answers the tag's next owner; quarantining every
+answered tag would prevent it but would cap forwarding at 256 requests a
+timeout period, so the rule is put on the next device instead. After a core reset the
 classifier takes nothing for DRAIN core cycles (reset value 4096, 2.6 us,
 longer than the default timeout), and during that time the matcher and
 engine_if drop everything, so results from before the reset never land on
