@@ -95,7 +95,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bursts",
+      "+test=xoff",
+      "+test=core_reset",
+      "+test=rx_reset",
+      "+test=tx_hclk",
+      "+test=tags",
+      "+test=engine",
+      "+test=range_ahb"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,2070 @@
+`timescale 1ns/1ps
+module lar_router_tb;
+  import lar_pkg::*;
+  import lar_ref_pkg::*;
+
+  // REGISTER MAP
+  localparam bit [11:0] REG_ID            = 12'h000;
+  localparam bit [11:0] REG_STATUS        = 12'h004;
+  localparam bit [11:0] REG_XOFF_LEVEL    = 12'h008;
+  localparam bit [11:0] REG_TICK_PERIOD   = 12'h00C;
+  localparam bit [11:0] REG_TIMEOUT       = 12'h010;
+  localparam bit [11:0] REG_DRAIN         = 12'h014;
+  localparam bit [11:0] REG_RANGE_INDEX   = 12'h020;
+  localparam bit [11:0] REG_RANGE_LOW     = 12'h024;
+  localparam bit [11:0] REG_RANGE_HIGH    = 12'h028;
+  localparam bit [11:0] REG_RANGE_ACTION  = 12'h02C;
+  localparam bit [11:0] REG_RANGE_COMMIT  = 12'h030;
+  localparam bit [11:0] REG_RANGE_LOAD    = 12'h034;
+  localparam bit [11:0] REG_PERF_SNAPSHOT = 12'h040;
+  localparam bit [11:0] REG_MERGE_RESULTS_SNAP = 12'h164;
+  localparam bit [11:0] REG_MERGE_OPEN_SNAP    = 12'h168;
+
+  string COUNTER_NAMES [23] = '{
+    "UP_RX_GOOD", "UP_RX_BAD", "UP_RX_DROPPED", "UP_RX_STRAY",
+    "DN_RX_GOOD", "DN_RX_BAD", "DN_RX_DROPPED", "DN_RX_STRAY",
+    "UP_TX_BURSTS", "UP_TX_RESULTS", "DN_TX_BURSTS", "DN_TX_WORDS",
+    "REQUESTS", "LOCAL", "FORWARDED", "REJECTED", "UNKNOWN_RESPONSES", "ENGINE_DROPPED",
+    "TIMEOUTS", "MERGE_RESULTS", "MERGE_OPEN_CYCLES", "MERGE_RESULTS_SNAP", "MERGE_OPEN_SNAP"};
+
+  function automatic bit [11:0] counter_address(string name);
+    for (int i = 0; i < 23; i++) begin
+      if (COUNTER_NAMES[i] == name) return (i < 12) ? 12'h100 + 12'(4 * i) : 12'h140 + 12'(4 * (i - 12));
+    end
+    bench_fail($sformatf("bench: no counter %s", name));
+    return 0;
+  endfunction
+
+  // RUN SETTINGS
+  string  test_name = "workload";
+  int     seed = 1;
+  real    core_period_ns = 0.64;
+  real    link_half_ns = 0.325;
+  longint watchdog_cycles = 200000;
+  lar_ref_model model = new();
+
+  // CLOCKS
+  logic core_clk = 0;
+  logic hclk = 0;
+  logic rx_up_clk = 0;
+  logic rx_dn_clk = 0;
+  logic tx_clk = 0;
+  bit rx_dn_clock_stopped = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever begin
+      #(core_period_ns / 2);
+      core_clk = 1;
+      hclk = ~hclk;
+      #(core_period_ns / 2);
+      core_clk = 0;
+    end
+  end
+
+  initial begin
+    int s;
+    s = 1;
+    void'($value$plusargs("seed=%d", s));
+    #(0.051 + 0.013 * (s % 11));
+    forever #(link_half_ns) rx_up_clk = ~rx_up_clk;
+  end
+
+  initial begin
+    int s;
+    s = 1;
+    void'($value$plusargs("seed=%d", s));
+    #(0.197 + 0.017 * (s % 7));
+    forever begin
+      #(link_half_ns);
+      if (!rx_dn_clock_stopped || rx_dn_clk) rx_dn_clk = ~rx_dn_clk;
+    end
+  end
+
+  initial begin
+    int s;
+    s = 1;
+    void'($value$plusargs("seed=%d", s));
+    #(0.133 + 0.011 * (s % 13));
+    forever #(link_half_ns) tx_clk = ~tx_clk;
+  end
+
+  longint core_cycle = 0;
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  always @(posedge core_clk) begin
+    if (core_cycle > watchdog_cycles) bench_fail($sformatf("watchdog: run %s still busy after %0d core cycles", test_name, core_cycle));
+  end
+
+  // DESIGN
+  logic         core_rst_n = 0;
+  logic         hrst_n = 0;
+  logic         rx_up_rst_n = 0;
+  logic         rx_dn_rst_n = 0;
+  logic         tx_rst_n = 0;
+  logic         up_rx_valid = 0;
+  logic         up_rx_ctrl = 0;
+  logic [255:0] up_rx_data = '0;
+  logic up_tx_valid = 0;
+  logic up_tx_ctrl = 0;
+  logic [255:0] up_tx_data = 0;
+  logic         up_tx_ready = 1;
+  logic         dn_rx_valid = 0;
+  logic         dn_rx_ctrl = 0;
+  logic [255:0] dn_rx_data = '0;
+  logic dn_tx_valid = 0;
+  logic dn_tx_ctrl = 0;
+  logic [255:0] dn_tx_data = 0;
+  logic         dn_tx_ready = 1;
+  logic se_req_valid = 0;
+  logic [15:0] se_req_seq = 0;
+  logic [255:0] se_req_data = 0;
+  logic         se_req_ready = 1;
+  logic         se_rsp_valid = 0;
+  logic [15:0]  se_rsp_seq = '0;
+  logic [255:0] se_rsp_data = '0;
+  logic se_rsp_ready = 0;
+  logic         ahb_sel = 0;
+  logic [11:0]  ahb_addr = '0;
+  logic [1:0]   ahb_trans = '0;
+  logic         ahb_write = 0;
+  logic [2:0]   ahb_size = 3'd2;
+  logic [31:0]  ahb_wdata = '0;
+  logic ahb_ready = 0;
+  logic [31:0] ahb_rdata = 0;
+  logic ahb_readyout = 0;
+  logic ahb_resp = 0;
+  logic [15:0] scan_out = 0;
+
+  assign ahb_ready = ahb_readyout;
+
+  lar_router dut (
+    .core_clk     (core_clk),
+    .hclk         (hclk),
+    .rx_up_clk    (rx_up_clk),
+    .rx_dn_clk    (rx_dn_clk),
+    .tx_clk       (tx_clk),
+    .core_rst_n   (core_rst_n),
+    .hrst_n       (hrst_n),
+    .rx_up_rst_n  (rx_up_rst_n),
+    .rx_dn_rst_n  (rx_dn_rst_n),
+    .tx_rst_n     (tx_rst_n),
+    .up_rx_valid  (up_rx_valid),
+    .up_rx_ctrl   (up_rx_ctrl),
+    .up_rx_data   (up_rx_data),
+    .up_tx_valid  (up_tx_valid),
+    .up_tx_ctrl   (up_tx_ctrl),
+    .up_tx_data   (up_tx_data),
+    .up_tx_ready  (up_tx_ready),
+    .dn_rx_valid  (dn_rx_valid),
+    .dn_rx_ctrl   (dn_rx_ctrl),
+    .dn_rx_data   (dn_rx_data),
+    .dn_tx_valid  (dn_tx_valid),
+    .dn_tx_ctrl   (dn_tx_ctrl),
+    .dn_tx_data   (dn_tx_data),
+    .dn_tx_ready  (dn_tx_ready),
+    .se_req_valid (se_req_valid),
+    .se_req_seq   (se_req_seq),
+    .se_req_data  (se_req_data),
+    .se_req_ready (se_req_ready),
+    .se_rsp_valid (se_rsp_valid),
+    .se_rsp_seq   (se_rsp_seq),
+    .se_rsp_data  (se_rsp_data),
+    .se_rsp_ready (se_rsp_ready),
+    .ahb_sel      (ahb_sel),
+    .ahb_addr     (ahb_addr),
+    .ahb_trans    (ahb_trans),
+    .ahb_write    (ahb_write),
+    .ahb_size     (ahb_size),
+    .ahb_wdata    (ahb_wdata),
+    .ahb_ready    (ahb_ready),
+    .ahb_rdata    (ahb_rdata),
+    .ahb_readyout (ahb_readyout),
+    .ahb_resp     (ahb_resp),
+    .scan_en      (1'b0),
+    .scan_in      (16'd0),
+    .scan_out     (scan_out)
+  );
+
+  // RESET STATE PER DOMAIN
+  // high_edges is the number of the last edge after a reset (edge 1 first samples
+  // the pin high); running follows the spec's two-flop entry and exit.
+  int core_high_edges = 0, core_low_edges = 0;
+  int hclk_high_edges = 0, hclk_low_edges = 0;
+  int rx_up_high_edges = 0, rx_up_low_edges = 0;
+  int rx_dn_high_edges = 0, rx_dn_low_edges = 0;
+  int tx_high_edges = 0, tx_low_edges = 0;
+  bit core_running = 0, tx_running = 0;
+  longint core_reset_cycle = -1000000;   // cycle at which the last core reset took effect
+  longint core_release_edge3 = -1000000; // cycle of edge 3 after it
+
+  always @(posedge hclk) begin
+    if (!hrst_n) begin
+      hclk_low_edges <= hclk_low_edges + 1;
+      hclk_high_edges <= 0;
+    end else begin
+      hclk_high_edges <= hclk_high_edges + 1;
+      hclk_low_edges <= 0;
+    end
+  end
+
+  always @(posedge rx_up_clk) begin
+    if (!rx_up_rst_n) begin
+      rx_up_low_edges <= rx_up_low_edges + 1;
+      rx_up_high_edges <= 0;
+    end else begin
+      rx_up_high_edges <= rx_up_high_edges + 1;
+      rx_up_low_edges <= 0;
+    end
+  end
+
+  always @(posedge rx_dn_clk) begin
+    if (!rx_dn_rst_n) begin
+      rx_dn_low_edges <= rx_dn_low_edges + 1;
+      rx_dn_high_edges <= 0;
+    end else begin
+      rx_dn_high_edges <= rx_dn_high_edges + 1;
+      rx_dn_low_edges <= 0;
+    end
+  end
+
+  // AHB MASTER
+  bit [31:0] ahb_last_rdata = 0;
+  bit ahb_last_error = 0;
+  int ahb_last_waits = 0;
+  longint ahb_last_end_cycle = 0;
+  int ahb_errors_seen = 0;
+
+  // One transfer at a time, run by a single process so that callers stay small.
+  // With drive_edge set, the address phase is driven for hclk edge drive_edge
+  // after the reset and must be taken there.
+  typedef struct {
+    bit        write;
+    bit [11:0] addr;
+    bit [31:0] wdata;
+    bit [2:0]  size;
+    int        drive_edge;
+    bit        check_error;
+    bit        expect_error;
+    bit        check_data;
+    bit [31:0] expected;
+    string     what;
+  } ahb_request_t;
+
+  // Requests are queued by a class method so that the many register accesses
+  // of a run stay small once the simulator inlines them.
+  class ahb_queue;
+    ahb_request_t requests [$];
+    int           issued;
+
+    function int post(bit write, bit [11:0] addr, bit [31:0] wdata, bit check_error, bit expect_error,
+                      bit check_data = 0, bit [31:0] expected = 0, string what = "", bit [2:0] size = 3'd2, int drive_edge = 0);
+      ahb_request_t request;
+      request.write = write;
+      request.addr = addr;
+      request.wdata = wdata;
+      request.size = size;
+      request.drive_edge = drive_edge;
+      request.check_error = check_error;
+      request.expect_error = expect_error;
+      request.check_data = check_data;
+      request.expected = expected;
+      request.what = what;
+      requests.push_back(request);
+      issued++;
+      return issued - 1;
+    endfunction
+  endclass
+
+  ahb_queue ahb_bus = new();
+  int ahb_done = 0;
+
+  task automatic ahb_transfer(bit write, bit [11:0] addr, bit [31:0] wdata, bit [2:0] size, int drive_edge = 0);
+    int ticket;
+    ticket = ahb_bus.post(write, addr, wdata, 0, 0, 0, 0, "", size, drive_edge);
+    wait (ahb_done > ticket);
+  endtask
+
+  initial begin
+    ahb_request_t request;
+    bit last_wait_error;
+    int waits;
+    forever begin
+      @(posedge hclk);
+      if (ahb_bus.requests.size() == 0) continue;
+      request = ahb_bus.requests.pop_front();
+      while (request.drive_edge > 0 && !(hrst_n === 1'b1 && hclk_high_edges + 2 == request.drive_edge)) @(posedge hclk);
+      ahb_sel <= 1;
+      ahb_trans <= 2'b10;
+      ahb_addr <= request.addr;
+      ahb_write <= request.write;
+      ahb_size <= request.size;
+      waits = 0;
+      forever begin
+        @(posedge hclk);
+        if (ahb_readyout === 1'b1 && hrst_n === 1'b1) break;
+        if (request.drive_edge > 0) bench_fail($sformatf("AHB address phase at hclk edge %0d after reset was not taken", hclk_high_edges + 1));
+        waits++;
+        if (waits > 400) bench_fail("AHB address phase never taken");
+      end
+      ahb_sel <= 0;
+      ahb_trans <= 2'b00;
+      ahb_wdata <= request.wdata;
+      waits = 0;
+      last_wait_error = 0;
+      forever begin
+        @(posedge hclk);
+        if (ahb_readyout === 1'b1) break;
+        if (ahb_readyout !== 1'b0) bench_fail("ahb_readyout unknown in a data phase");
+        last_wait_error = (ahb_resp === 1'b1);
+        waits++;
+        if (waits > 300) bench_fail($sformatf("AHB data phase at %03h never ends", request.addr));
+      end
+      if (ahb_resp !== 1'b0 && ahb_resp !== 1'b1) bench_fail("ahb_resp unknown at the end of a data phase");
+      ahb_last_error = ahb_resp;
+      ahb_last_rdata = ahb_rdata;
+      ahb_last_waits = waits;
+      ahb_last_end_cycle = core_cycle;
+      if (ahb_last_error && !last_wait_error) bench_fail($sformatf("AHB ERROR at %03h without its first cycle (readyout low, resp high)", request.addr));
+      if (!ahb_last_error && last_wait_error) bench_fail($sformatf("AHB ERROR first cycle at %03h not followed by the second", request.addr));
+      if (ahb_last_error) ahb_errors_seen++;
+      if (!request.write && !ahb_last_error && $isunknown(ahb_rdata)) bench_fail($sformatf("AHB read of %03h returned unknown bits", request.addr));
+      if (request.check_error && ahb_last_error != request.expect_error)
+        bench_fail($sformatf("AHB %s of %03h ended with %s, expected %s", request.write ? "write" : "read", request.addr,
+                             ahb_last_error ? "ERROR" : "OKAY", request.expect_error ? "ERROR" : "OKAY"));
+      if (request.check_data && ahb_last_error)
+        bench_fail($sformatf("%s: read of register %03h ended with ERROR", request.what, request.addr));
+      if (request.check_data && ahb_last_rdata !== request.expected)
+        bench_fail($sformatf("%s: register %03h reads %08h, expected %08h", request.what, request.addr, ahb_last_rdata, request.expected));
+      ahb_done++;
+    end
+  end
+
+  task automatic reg_write(bit [11:0] addr, bit [31:0] data, bit expect_error = 0);
+    int ticket;
+    ticket = ahb_bus.post(1, addr, data, 1, expect_error);
+    wait (ahb_done > ticket);
+  endtask
+
+  task automatic reg_read(bit [11:0] addr, output bit [31:0] data, input bit expect_error = 0);
+    int ticket;
+    ticket = ahb_bus.post(0, addr, 0, 1, expect_error);
+    wait (ahb_done > ticket);
+    data = ahb_last_rdata;
+  endtask
+
+  task automatic reg_expect(bit [11:0] addr, bit [31:0] expected, string what);
+    int ticket;
+    ticket = ahb_bus.post(0, addr, 0, 0, 0, 1, expected, what);
+    wait (ahb_done > ticket);
+  endtask
+
+  int timeout_ticks = 15;
+  int tick_period = 256;
+
+  task automatic set_timeout(int ticks, int period);
+    reg_write(REG_TICK_PERIOD, period);
+    reg_write(REG_TIMEOUT, ticks);
+    timeout_ticks = ticks;
+    tick_period = period;
+    model.timeout_settings(ticks, period, core_cycle);
+  endtask
+
+  task automatic range_stage(bit [6:0] index, bit [23:0] low, bit [23:0] high, bit [1:0] action, bit valid);
+    reg_write(REG_RANGE_INDEX, index);
+    reg_write(REG_RANGE_LOW, low);
+    reg_write(REG_RANGE_HIGH, high);
+    reg_write(REG_RANGE_ACTION, {27'd0, valid, 2'd0, action});
+  endtask
+
+  task automatic range_write(bit [6:0] index, bit [23:0] low, bit [23:0] high, bit [1:0] action, bit valid);
+    range_stage(index, low, high, action, valid);
+    reg_write(REG_RANGE_COMMIT, 32'h1);
+    model.range_commit(index, low, high, action, valid, ahb_last_end_cycle);
+  endtask
+
+  // Local below 0x100000, forward to 0x200000, reject to 0x300000, no match
+  // above. Entry 4 overlaps entry 0 and loses, entry 5 is not valid.
+  task automatic program_standard_table();
+    range_write(0, 24'h000000, 24'h0FFFFF, ACTION_LOCAL, 1);
+    range_write(1, 24'h100000, 24'h1FFFFF, ACTION_FORWARD, 1);
+    range_write(2, 24'h200000, 24'h27FFFF, ACTION_REJECT, 1);
+    range_write(3, 24'h280000, 24'h2FFFFF, 2'd3, 1);
+    range_write(4, 24'h0F0000, 24'h10FFFF, ACTION_REJECT, 1);
+    range_write(5, 24'h300000, 24'h3FFFFF, ACTION_LOCAL, 0);
+  endtask
+
+  // COUNTER CHECKS
+  task automatic counter_expect(string name, longint low, longint high);
+    bit [31:0] value;
+    reg_read(counter_address(name), value);
+    if (value < low || value > high) bench_fail($sformatf("counter %s is %0d, expected %0d to %0d", name, value, low, high));
+  endtask
+
+  task automatic counter_check(string name);
+    longint low, high;
+    model.tally_range(name, low, high);
+    counter_expect(name, low, high);
+  endtask
+
+  task automatic check_counters(bit rx_up = 1, bit rx_dn = 1, bit tx = 1, bit core = 1);
+    longint low, high, used_low, used_high;
+    bit [31:0] good, dropped;
+    for (int i = 0; i < 20; i++) begin
+      if (COUNTER_NAMES[i] == "UNKNOWN_RESPONSES") continue;
+      if ((i < 4 && rx_up) || (i >= 4 && i < 8 && rx_dn) || (i >= 8 && i < 12 && tx) || (i >= 12 && core)) counter_check(COUNTER_NAMES[i]);
+    end
+    for (int side = 0; side < 2; side++) begin
+      if (side == 0 ? !rx_up : !rx_dn) continue;
+      reg_read(counter_address(side == 0 ? "UP_RX_GOOD" : "DN_RX_GOOD"), good);
+      reg_read(counter_address(side == 0 ? "UP_RX_DROPPED" : "DN_RX_DROPPED"), dropped);
+      model.tally_range(side == 0 ? "UP_RX_TOTAL" : "DN_RX_TOTAL", low, high);
+      if (good + dropped < low || good + dropped > high) bench_fail($sformatf("%s GOOD + DROPPED is %0d, expected %0d", side == 0 ? "UP_RX" : "DN_RX", good + dropped, low));
+    end
+    if (core) begin
+      model.tally_range("RESPONSES_LO", low, high);
+      model.tally_range("USED_HI", used_low, used_high);
+      low = low - used_high;
+      model.tally_range("RESPONSES_HI", high, high);
+      model.tally_range("USED_LO", used_low, used_low);
+      high = high - used_low;
+      counter_expect("UNKNOWN_RESPONSES", low < 0 ? 0 : low, high);
+    end
+  endtask
+
+  // LINK WORDS
+  typedef struct {
+    bit    valid;
+    bit    ctrl;
+    word_t data;
+    int    burst;        // model burst ended by this word, or -1
+    int    burst_last;   // last of a run of model bursts ended by this word
+    bit    start;
+    string tally_name;   // counter that this word moves, if any
+    int    tally_low;
+    int    tally_high;
+    string stray_name;   // an over-long burst may leave its end word as a stray
+    int    responses;    // device: responses delivered by this end word
+  } link_word_t;
+
+  function automatic link_word_t link_word(bit ctrl, word_t data);
+    link_word_t w;
+    w.valid = 1;
+    w.ctrl = ctrl;
+    w.data = data;
+    w.burst = -1;
+    w.burst_last = -1;
+    w.start = ctrl && data[1:0] == CTRL_START;
+    w.tally_name = "";
+    w.tally_low = 0;
+    w.tally_high = 0;
+    w.stray_name = "";
+    w.responses = 0;
+    return w;
+  endfunction
+
+  // HOST: REQUESTS ON UP_RX
+  link_word_t host_q [$];
+  bit     host_honour_xoff = 1;
+  bit host_xoff = 0;             // xoff that the host sends to the router
+  bit host_pause = 0;            // hold the next start word
+  bit host_counting = 0;         // rx_up counters count from the last reset
+  int host_start_edge = 0;       // hold every word until it lands on this edge after the reset
+  int host_gap_pct = 0;
+  int host_word_index = 0;
+  bit router_xoff_up = 0;        // last xoff seen on up_tx
+  bit router_xoff_up_seen = 0;
+  bit host_sent_xoff = 0;        // xoff value of the last control word sampled by the router
+  realtime host_xoff_time = 0;
+  link_word_t host_last;
+  bit host_last_valid = 0;
+  bit host_first_edge_hit = 0;
+  longint host_bursts_sent = 0;
+
+  always @(posedge rx_up_clk) begin
+    link_word_t w;
+    if (host_last_valid && host_last.valid && host_last.ctrl && host_last.data[2] != host_sent_xoff) begin
+      host_sent_xoff = host_last.data[2];
+      host_xoff_time = $realtime;
+    end
+
+    if (host_start_edge > 0 && rx_up_rst_n && rx_up_high_edges + 2 >= host_start_edge) begin
+      if (rx_up_high_edges + 2 != host_start_edge) bench_fail("bench: start word missed its edge");
+      host_start_edge = 0;
+      host_first_edge_hit = 1;
+      w = host_q.pop_front();
+    end else if (host_start_edge == 0 && host_q.size() > 0 && !(host_q[0].start && (host_pause || (host_honour_xoff && router_xoff_up) || $urandom_range(99) < host_gap_pct))) begin
+      w = host_q.pop_front();
+    end else begin
+      w = link_word(1, control_word(CTRL_IDLE, 0, 0));
+    end
+    if (w.valid && w.ctrl) w.data[CTRL_XOFF_BIT] = host_xoff;
+    up_rx_valid <= w.valid;
+    up_rx_ctrl <= w.ctrl;
+    up_rx_data <= w.data;
+    host_last = w;
+    host_last_valid = 1;
+    if (w.tally_name != "" && host_counting) model.tally(w.tally_name, w.tally_low, w.tally_high);
+    if (w.stray_name != "" && host_counting) model.tally(w.stray_name, 0, 1);
+    if (w.burst >= 0) begin
+      for (int i = w.burst; i <= (w.burst_last > w.burst ? w.burst_last : w.burst); i++) model.burst_sent(model.bursts[i], core_cycle, host_counting);
+      host_bursts_sent++;
+    end
+  end
+
+  // Mix of request kinds, in percent; the rest find no entry.
+  int mix_local = 45;
+  int mix_forward = 35;
+  int mix_reject = 15;
+  int mix_empty = 3;
+  bit host_tag_from_id = 0;
+
+  function automatic bit [23:0] pick_dbid(int kind);
+    case (kind)
+      0: return 24'($urandom_range(24'h0FFFFF, 0));
+      1: return 24'($urandom_range(24'h1FFFFF, 24'h100000));
+      2: return 24'($urandom_range(24'h2FFFFF, 24'h200000));
+      default: return 24'($urandom_range(24'hFFFFFF, 24'h300000));
+    endcase
+  endfunction
+
+  function automatic int pick_kind();
+    int roll;
+    roll = $urandom_range(99);
+    if (roll < mix_local) return 0;
+    if (roll < mix_local + mix_forward) return 1;
+    if (roll < mix_local + mix_forward + mix_reject) return 2;
+    return 3;
+  endfunction
+
+  function automatic slot_t random_slot(int kind);
+    slot_t slot;
+    slot = {$urandom(), $urandom(), $urandom(), $urandom()};
+    slot[127:120] = 8'($urandom_range(255, 1));
+    slot[111:88] = pick_dbid(kind);
+    return slot;
+  endfunction
+
+  // Flaws: 0 good, 1 bad CRC, 2 ninth data word, 3 cut by a start word.
+  function automatic lar_burst build_burst(int words, bit may_drop, bit local_first, int flaw, output word_t data[$]);
+    lar_burst b;
+    b = model.new_burst(flaw == 0, may_drop);
+    data.delete();
+    for (int w = 0; w < words; w++) begin
+      word_t word;
+      lar_request slots [2];
+      for (int s = 0; s < 2; s++) begin
+        bit empty;
+        int kind;
+        slot_t bits;
+        empty = $urandom_range(99) < mix_empty;
+        kind = pick_kind();
+        if (local_first && w == 0 && s == 0) begin
+          empty = 0;
+          kind = 0;
+        end
+        bits = random_slot(kind);
+        if (empty) begin
+          bits[127:120] = OPCODE_IDLE;
+          slots[s] = null;
+          word[s * 128 +: 128] = bits;
+        end else begin
+          slots[s] = model.new_request(bits, b.index, host_word_index, s);
+          if (host_tag_from_id) slots[s].bits[119:112] = 8'(slots[s].id);
+          word[s * 128 +: 128] = slots[s].bits;
+          b.requests.push_back(slots[s]);
+        end
+      end
+      if (slots[0] != null && slots[1] != null) begin
+        slots[0].partner = slots[1];
+        slots[1].partner = slots[0];
+      end
+      host_word_index++;
+      data.push_back(word);
+    end
+    return b;
+  endfunction
+
+  task automatic host_burst(int words, bit may_drop = 0, bit local_first = 0, int flaw = 0);
+    lar_burst b;
+    word_t data[$];
+    link_word_t w;
+    bit [23:0] crc;
+    b = build_burst(words, may_drop, local_first, flaw, data);
+    host_q.push_back(link_word(1, control_word(CTRL_START, 0, 0)));
+    foreach (data[i]) host_q.push_back(link_word(0, data[i]));
+    if (flaw == 2) begin
+      host_q.push_back(link_word(0, {$urandom(), $urandom(), 192'd0}));
+      data.push_back(host_q[host_q.size() - 1].data);
+    end
+    crc = crc24(data);
+    if (flaw == 3) begin
+      w = link_word(1, control_word(CTRL_START, 0, 0));
+      w.tally_name = "UP_RX_BAD";
+      w.tally_low = 1;
+      w.tally_high = 1;
+      w.burst = b.index;
+      host_q.push_back(w);
+      host_burst_after_cut(1 + $urandom_range(7), may_drop, local_first);
+      return;
+    end
+    w = link_word(1, control_word(CTRL_END, 0, flaw == 1 ? crc ^ 24'h000100 : crc));
+    w.burst = b.index;
+    if (flaw != 0) begin
+      w.tally_name = "UP_RX_BAD";
+      w.tally_low = 1;
+      w.tally_high = 1;
+    end
+    if (flaw == 2) w.stray_name = "UP_RX_STRAY";
+    host_q.push_back(w);
+  endtask
+
+  // An rx_up reset flushes the upstream receive FIFO at a word boundary, so a
+  // burst may be taken in part. Each word then starts with a local request and
+  // is settled on its own; the counters of such bursts are not checked.
+  task automatic host_burst_words(int words);
+    lar_burst b;
+    word_t data[$];
+    word_t all[$];
+    link_word_t w;
+    int first;
+    first = -1;
+    for (int i = 0; i < words; i++) begin
+      b = build_burst(1, 1, 1, 0, data);
+      if (first < 0) first = b.index;
+      all.push_back(data[0]);
+    end
+    host_q.push_back(link_word(1, control_word(CTRL_START, 0, 0)));
+    foreach (all[i]) host_q.push_back(link_word(0, all[i]));
+    w = link_word(1, control_word(CTRL_END, 0, crc24(all)));
+    w.burst = first;
+    w.burst_last = b.index;
+    host_q.push_back(w);
+  endtask
+
+  // The interrupting start word of flaw 3 is already queued, so the burst that
+  // follows it must not add its own.
+  task automatic host_burst_after_cut(int words, bit may_drop, bit local_first);
+    int start_index;
+    start_index = host_q.size();
+    host_burst(words, may_drop, local_first, 0);
+    host_q.delete(start_index);
+  endtask
+
+  task automatic host_stray(bit end_word);
+    link_word_t w;
+    if (end_word) w = link_word(1, control_word(CTRL_END, 0, 24'($urandom())));
+    else w = link_word(0, {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()});
+    w.tally_name = "UP_RX_STRAY";
+    w.tally_low = 1;
+    w.tally_high = 1;
+    host_q.push_back(w);
+  endtask
+
+  task automatic host_empty_burst();
+    link_word_t w;
+    host_q.push_back(link_word(1, control_word(CTRL_START, 0, 0)));
+    w = link_word(1, control_word(CTRL_END, 0, 24'hFFFFFF));
+    w.tally_name = "UP_RX_BAD";
+    w.tally_low = 1;
+    w.tally_high = 1;
+    host_q.push_back(w);
+  endtask
+
+  // Queue traffic, keeping the host queue short so that arrival times stay close
+  // to the time the words are built.
+  task automatic host_traffic(int bursts, int words_min = 1, int words_max = 8, bit may_drop = 0, bit local_first = 0);
+    for (int i = 0; i < bursts; i++) begin
+      while (host_q.size() > 24) @(posedge rx_up_clk);
+      host_burst($urandom_range(words_max, words_min), may_drop, local_first);
+    end
+  endtask
+
+  bit host_background = 0;
+  int host_background_min = 1;
+  int host_background_max = 8;
+  bit host_background_may_drop = 0;
+  bit host_background_words = 0;
+
+  task automatic host_background_run();
+    while (host_background) begin
+      while (host_background && host_q.size() > 24) @(posedge rx_up_clk);
+      if (host_background && host_background_words) host_burst_words($urandom_range(host_background_max, host_background_min));
+      else if (host_background) host_burst($urandom_range(host_background_max, host_background_min), host_background_may_drop, host_background_may_drop);
+    end
+  endtask
+
+  // HOST: RESULTS ON UP_TX
+  bit host_ready_random = 0;
+  int host_ready_low_pct = 0;
+  bit host_ready_block = 0;
+  bit up_in_burst = 0;
+  word_t  up_words [$];
+  bit up_valid_high_seen = 0;
+  logic up_prev_valid = 0, up_prev_ready = 0, up_prev_ctrl = 0;
+  logic [255:0] up_prev_data = 0;
+  longint up_data_words = 0;      // data words taken on up_tx, for occupancy
+  longint tx_edges = 0;
+  longint core_cut_until = -1;  // bursts cut by a core reset may end with an inverted CRC until then
+  bit tx_cut_window = 0;        // tx reset in progress: bursts may stop without an end word
+  longint up_bad_bursts_seen = 0;
+
+  always @(posedge tx_clk) begin
+    tx_edges <= tx_edges + 1;
+    if (!tx_rst_n) begin
+      tx_low_edges <= tx_low_edges + 1;
+      tx_high_edges <= 0;
+    end else begin
+      tx_high_edges <= tx_high_edges + 1;
+      tx_low_edges <= 0;
+    end
+  end
+
+  always @(posedge tx_clk) begin
+    bit taken;
+    taken = up_tx_valid === 1'b1 && up_tx_ready === 1'b1;
+
+    if (tx_running) begin
+      if ($isunknown(up_tx_valid)) bench_fail("up_tx_valid unknown out of reset");
+      if (up_tx_valid === 1'b1) up_valid_high_seen = 1;
+      else if (up_valid_high_seen) bench_fail("up_tx_valid low after the port sent its first word");
+      if (up_prev_valid === 1'b1 && up_prev_ready === 1'b0 && (up_tx_valid !== 1'b1 || up_tx_ctrl !== up_prev_ctrl || up_tx_data !== up_prev_data))
+        bench_fail("up_tx word changed while up_tx_ready was low");
+    end else if (tx_low_edges >= 3 && up_tx_valid !== 1'b0) begin
+      bench_fail("up_tx_valid high while tx is in reset");
+    end
+
+    if (tx_running && up_tx_valid === 1'b1 && up_tx_ctrl === 1'b1 && up_tx_data[1:0] == CTRL_START && !(up_prev_valid === 1'b1 && up_prev_ready === 1'b0)) begin
+      if (host_sent_xoff && $realtime > host_xoff_time + 5 * 2 * link_half_ns + 2 * link_half_ns + 0.001)
+        bench_fail($sformatf("up_tx started a burst %0.3f ns after the host sent xoff", $realtime - host_xoff_time));
+    end
+
+    if (taken) begin
+      if ($isunknown({up_tx_ctrl, up_tx_data})) bench_fail("unknown bits in a word taken from up_tx");
+      if (up_tx_ctrl) begin
+        router_xoff_up <= up_tx_data[CTRL_XOFF_BIT];
+        if (up_tx_data[CTRL_XOFF_BIT]) router_xoff_up_seen = 1;
+        if (up_tx_data[7:3] != 0 || up_tx_data[255:32] != 0 || (up_tx_data[1:0] != CTRL_END && up_tx_data[31:8] != 0))
+          bench_fail($sformatf("up_tx control word with reserved bits set: %h", up_tx_data[63:0]));
+        case (up_tx_data[1:0])
+          CTRL_START: begin
+            if (up_in_burst) bench_fail("up_tx start word inside a burst");
+            up_in_burst = 1;
+            up_words.delete();
+            model.tally("UP_TX_BURSTS", 1, 1);
+          end
+          CTRL_END: begin
+            if (!up_in_burst) bench_fail("up_tx end word outside a burst");
+            if ((up_words.size() < 1 && !(core_cycle <= core_cut_until && up_tx_data[31:8] == ~crc24(up_words))) || up_words.size() > BURST_MAX)
+              bench_fail($sformatf("up_tx burst of %0d results", up_words.size()));
+            up_in_burst = 0;
+            if (up_tx_data[31:8] == crc24(up_words)) begin
+              foreach (up_words[i]) model.host_result(up_words[i], core_cycle);
+            end else if (core_cycle <= core_cut_until && up_tx_data[31:8] == ~crc24(up_words)) begin
+              up_bad_bursts_seen++;
+            end else begin
+              bench_fail($sformatf("up_tx burst with CRC %06h, expected %06h", up_tx_data[31:8], crc24(up_words)));
+            end
+          end
+          CTRL_IDLE: if (up_in_burst) bench_fail("up_tx idle word inside a burst");
+          default: bench_fail("up_tx control word of the reserved type");
+        endcase
+      end else begin
+        if (!up_in_burst) bench_fail("up_tx data word outside a burst");
+        up_words.push_back(up_tx_data);
+        up_data_words++;
+        model.tally("UP_TX_RESULTS", 1, 1);
+        if (up_words.size() > BURST_MAX) bench_fail("up_tx burst longer than 8 results");
+      end
+    end
+
+    if (tx_low_edges >= 3 && !tx_rst_n) begin
+      up_in_burst = 0;
+      up_valid_high_seen = 0;
+    end
+
+    up_prev_valid = up_tx_valid;
+    up_prev_ready = up_tx_ready;
+    up_prev_ctrl = up_tx_ctrl;
+    up_prev_data = up_tx_data;
+    if (host_ready_block) up_tx_ready <= 0;
+    else if (host_ready_random) up_tx_ready <= $urandom_range(99) >= host_ready_low_pct;
+    else up_tx_ready <= 1;
+  end
+
+  // NEXT DEVICE: FORWARDED REQUESTS ON DN_TX
+  typedef struct {
+    bit [7:0] tag;
+    int       id;
+    longint   due;
+    word_t    data;
+  } device_item_t;
+
+  device_item_t device_pending [$];
+  bit device_ready_random = 0;
+  int device_ready_low_pct = 0;
+  bit device_ready_block = 0;
+  int     device_delay_min = 8;
+  int     device_delay_max = 40;
+  bit     device_in_order = 1;
+  bit device_hold_even = 0;
+  bit device_hold_all = 0;
+  int device_lose_pct = 0;
+  int device_corrupt_pct = 0;
+  int device_duplicate_pct = 0;
+  bit dn_in_burst = 0;
+  word_t  dn_words [$];
+  bit dn_valid_high_seen = 0;
+  logic dn_prev_valid = 0, dn_prev_ready = 0, dn_prev_ctrl = 0;
+  logic [255:0] dn_prev_data = 0;
+  bit router_xoff_dn = 0;
+  bit router_xoff_dn_seen = 0;
+  bit device_sent_xoff = 0;
+  realtime device_xoff_time = 0;
+  longint dn_forwards_seen = 0;
+  longint dn_bad_bursts_seen = 0;
+
+  function automatic word_t device_response(int id, bit [7:0] tag);
+    word_t data;
+    data = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+    data[255:248] = 8'($urandom_range(8'hDF, 0));
+    data[247:240] = tag;
+    data[239:208] = id;
+    return data;
+  endfunction
+
+  task automatic device_take(word_t data);
+    for (int s = 0; s < 2; s++) begin
+      slot_t slot;
+      device_item_t item;
+      slot = data[s * 128 +: 128];
+      if (slot[127:120] != OPCODE_IDLE) begin
+        item.tag = slot[119:112];
+        item.id = slot_id(slot);
+        item.due = core_cycle + $urandom_range(device_delay_max, device_delay_min);
+        item.data = device_response(item.id, item.tag);
+        device_pending.push_back(item);
+        dn_forwards_seen++;
+      end
+    end
+  endtask
+
+  always @(posedge tx_clk) begin
+    bit taken;
+    taken = dn_tx_valid === 1'b1 && dn_tx_ready === 1'b1;
+
+    if (tx_running) begin
+      if ($isunknown(dn_tx_valid)) bench_fail("dn_tx_valid unknown out of reset");
+      if (dn_tx_valid === 1'b1) dn_valid_high_seen = 1;
+      else if (dn_valid_high_seen) bench_fail("dn_tx_valid low after the port sent its first word");
+      if (dn_prev_valid === 1'b1 && dn_prev_ready === 1'b0 && (dn_tx_valid !== 1'b1 || dn_tx_ctrl !== dn_prev_ctrl || dn_tx_data !== dn_prev_data))
+        bench_fail("dn_tx word changed while dn_tx_ready was low");
+    end else if (tx_low_edges >= 3 && dn_tx_valid !== 1'b0) begin
+      bench_fail("dn_tx_valid high while tx is in reset");
+    end
+
+    if (tx_running && dn_tx_valid === 1'b1 && dn_tx_ctrl === 1'b1 && dn_tx_data[1:0] == CTRL_START && !(dn_prev_valid === 1'b1 && dn_prev_ready === 1'b0)) begin
+      if (device_sent_xoff && $realtime > device_xoff_time + 5 * 2 * link_half_ns + 2 * link_half_ns + 0.001)
+        bench_fail($sformatf("dn_tx started a burst %0.3f ns after the next device sent xoff", $realtime - device_xoff_time));
+    end
+
+    if (taken) begin
+      if ($isunknown({dn_tx_ctrl, dn_tx_data})) bench_fail("unknown bits in a word taken from dn_tx");
+      if (dn_tx_ctrl) begin
+        router_xoff_dn <= dn_tx_data[CTRL_XOFF_BIT];
+        if (dn_tx_data[CTRL_XOFF_BIT]) router_xoff_dn_seen = 1;
+        if (dn_tx_data[7:3] != 0 || dn_tx_data[255:32] != 0 || (dn_tx_data[1:0] != CTRL_END && dn_tx_data[31:8] != 0))
+          bench_fail($sformatf("dn_tx control word with reserved bits set: %h", dn_tx_data[63:0]));
+        case (dn_tx_data[1:0])
+          CTRL_START: begin
+            if (dn_in_burst) bench_fail("dn_tx start word inside a burst");
+            dn_in_burst = 1;
+            dn_words.delete();
+            model.tally("DN_TX_BURSTS", 1, 1);
+          end
+          CTRL_END: begin
+            if (!dn_in_burst) bench_fail("dn_tx end word outside a burst");
+            if ((dn_words.size() < 1 && !(core_cycle <= core_cut_until && dn_tx_data[31:8] == ~crc24(dn_words))) || dn_words.size() > BURST_MAX)
+              bench_fail($sformatf("dn_tx burst of %0d words", dn_words.size()));
+            dn_in_burst = 0;
+            if (dn_tx_data[31:8] == crc24(dn_words)) begin
+              foreach (dn_words[i]) begin
+                model.forward_word(dn_words[i], core_cycle);
+                device_take(dn_words[i]);
+              end
+            end else if (core_cycle <= core_cut_until && dn_tx_data[31:8] == ~crc24(dn_words)) begin
+              dn_bad_bursts_seen++;
+            end else begin
+              bench_fail($sformatf("dn_tx burst with CRC %06h, expected %06h", dn_tx_data[31:8], crc24(dn_words)));
+            end
+          end
+          CTRL_IDLE: if (dn_in_burst) bench_fail("dn_tx idle word inside a burst");
+          default: bench_fail("dn_tx control word of the reserved type");
+        endcase
+      end else begin
+        if (!dn_in_burst) bench_fail("dn_tx data word outside a burst");
+        dn_words.push_back(dn_tx_data);
+        model.tally("DN_TX_WORDS", 1, 1);
+        if (dn_words.size() > BURST_MAX) bench_fail("dn_tx burst longer than 8 words");
+      end
+    end
+
+    if (tx_low_edges >= 3 && !tx_rst_n) begin
+      dn_in_burst = 0;
+      dn_valid_high_seen = 0;
+    end
+
+    dn_prev_valid = dn_tx_valid;
+    dn_prev_ready = dn_tx_ready;
+    dn_prev_ctrl = dn_tx_ctrl;
+    dn_prev_data = dn_tx_data;
+    if (device_ready_block) dn_tx_ready <= 0;
+    else if (device_ready_random) dn_tx_ready <= $urandom_range(99) >= device_ready_low_pct;
+    else dn_tx_ready <= 1;
+  end
+
+  always @(posedge tx_clk) begin
+    if (!tx_rst_n && tx_low_edges >= 1) tx_running <= 0;
+    else if (tx_rst_n && tx_high_edges >= 1) tx_running <= 1;
+  end
+
+  // NEXT DEVICE: RESPONSES ON DN_RX
+  link_word_t device_q [$];
+  word_t      device_burst_data [$][$];
+  int         device_burst_ids [$][$];
+  bit         device_honour_xoff = 1;
+  bit device_xoff = 0;
+  bit device_counting = 0;
+  bit device_may_lose = 0;      // responses sent now may be lost without a count
+  bit device_pause = 0;
+  int         device_burst_max = 8;
+  link_word_t device_last;
+  bit device_last_valid = 0;
+  longint device_responses_sent = 0;
+
+  function automatic bit device_item_ready(device_item_t item);
+    if (item.due > core_cycle) return 0;
+    if (device_hold_all) return 0;
+    if (device_hold_even && !item.tag[0]) return 0;
+    return 1;
+  endfunction
+
+  // Build the next response burst from the due responses.
+  task automatic device_form_burst();
+    word_t data[$];
+    int ids[$];
+    int limit;
+    link_word_t w;
+    bit corrupt;
+    limit = $urandom_range(device_burst_max, 1);
+    for (int i = 0; i < device_pending.size() && data.size() < limit; ) begin
+      if (device_item_ready(device_pending[i])) begin
+        device_item_t item;
+        item = device_pending[i];
+        device_pending.delete(i);
+        if ($urandom_range(99) < device_lose_pct) continue;
+        data.push_back(item.data);
+        ids.push_back(item.id);
+        if ($urandom_range(99) < device_duplicate_pct) begin
+          data.push_back(item.data);
+          ids.push_back(item.id);
+        end
+      end else if (device_in_order) begin
+        break;
+      end else begin
+        i++;
+      end
+    end
+    if (data.size() == 0) return;
+    while (data.size() > 8) begin
+      device_item_t item;
+      item.data = data.pop_back();
+      item.id = ids.pop_back();
+      item.tag = item.data[247:240];
+      item.due = core_cycle;
+      device_pending.push_front(item);
+    end
+    corrupt = $urandom_range(99) < device_corrupt_pct;
+    device_q.push_back(link_word(1, control_word(CTRL_START, 0, 0)));
+    foreach (data[i]) device_q.push_back(link_word(0, data[i]));
+    w = link_word(1, control_word(CTRL_END, 0, corrupt ? ~crc24(data) : crc24(data)));
+    if (corrupt) begin
+      w.tally_name = "DN_RX_BAD";
+      w.tally_low = 1;
+      w.tally_high = 1;
+    end else begin
+      w.responses = device_burst_data.size() + 1;
+      device_burst_data.push_back(data);
+      device_burst_ids.push_back(ids);
+    end
+    device_q.push_back(w);
+  endtask
+
+  task automatic device_deliver(int index);
+    foreach (device_burst_data[index][i]) begin
+      model.response_delivered(device_burst_ids[index][i], device_burst_data[index][i], core_cycle, device_may_lose);
+      device_responses_sent++;
+    end
+    if (device_counting) begin
+      // A burst that meets the reset of the other side of its FIFO may be
+      // counted good, dropped or bad.
+      if (device_may_lose) begin
+        model.tally("DN_RX_GOOD", 0, 1);
+        model.tally("DN_RX_DROPPED", 0, 1);
+        model.tally("DN_RX_BAD", 0, 1);
+        model.tally("DN_RX_TOTAL", 0, 1);
+      end else begin
+        model.tally("DN_RX_GOOD", 1, 1);
+        model.tally("DN_RX_TOTAL", 1, 1);
+      end
+    end
+  endtask
+
+  always @(posedge rx_dn_clk) begin
+    link_word_t w;
+    if (device_last_valid && device_last.valid && device_last.ctrl && device_last.data[2] != device_sent_xoff) begin
+      device_sent_xoff = device_last.data[2];
+      device_xoff_time = $realtime;
+    end
+
+    if (device_q.size() == 0 && !device_pause && !(device_honour_xoff && router_xoff_dn)) device_form_burst();
+    if (device_q.size() > 0) w = device_q.pop_front();
+    else w = link_word(1, control_word(CTRL_IDLE, 0, 0));
+    if (w.valid && w.ctrl) w.data[CTRL_XOFF_BIT] = device_xoff;
+    dn_rx_valid <= w.valid;
+    dn_rx_ctrl <= w.ctrl;
+    dn_rx_data <= w.data;
+    device_last = w;
+    device_last_valid = 1;
+    if (w.tally_name != "" && device_counting) model.tally(w.tally_name, w.tally_low, w.tally_high);
+    if (w.stray_name != "" && device_counting) model.tally(w.stray_name, 0, 1);
+    if (w.responses > 0) device_deliver(w.responses - 1);
+  end
+
+  // Scripted faults on dn_rx. Responses in a bad burst are lost.
+  task automatic device_script_burst(int flaw, int responses);
+    word_t data[$];
+    link_word_t w;
+    for (int i = 0; i < responses; i++) begin
+      data.push_back({8'h55, 8'($urandom()), 32'h7FFF_FFFF, 208'd0});
+    end
+    device_q.push_back(link_word(1, control_word(CTRL_START, 0, 0)));
+    foreach (data[i]) device_q.push_back(link_word(0, data[i]));
+    if (flaw == 3) begin
+      w = link_word(1, control_word(CTRL_START, 0, 0));
+      w.tally_name = "DN_RX_BAD";
+      w.tally_low = 1;
+      w.tally_high = 1;
+      device_q.push_back(w);
+      device_q.push_back(link_word(0, {8'h55, 8'h00, 32'h7FFF_FFFF, 208'd0}));
+      data.delete();
+      data.push_back({8'h55, 8'h00, 32'h7FFF_FFFF, 208'd0});
+      flaw = 1;
+    end
+    w = link_word(1, control_word(CTRL_END, 0, flaw == 1 ? ~crc24(data) : crc24(data)));
+    w.tally_name = "DN_RX_BAD";
+    w.tally_low = 1;
+    w.tally_high = 1;
+    if (flaw == 2) w.stray_name = "DN_RX_STRAY";
+    device_q.push_back(w);
+  endtask
+
+  task automatic device_stray(bit end_word);
+    link_word_t w;
+    if (end_word) w = link_word(1, control_word(CTRL_END, 0, 24'($urandom())));
+    else w = link_word(0, {8'h66, 8'($urandom()), 32'h7FFF_FFFF, 208'd0});
+    w.tally_name = "DN_RX_STRAY";
+    w.tally_low = 1;
+    w.tally_high = 1;
+    device_q.push_back(w);
+  endtask
+
+  // A response that the router must drop: an invented tag, or a tag after its result.
+  task automatic device_send_unknown(bit [7:0] tag, int id);
+    word_t data[$];
+    int ids[$];
+    link_word_t w;
+    data.push_back(device_response(id, tag));
+    device_q.push_back(link_word(1, control_word(CTRL_START, 0, 0)));
+    device_q.push_back(link_word(0, data[0]));
+    w = link_word(1, control_word(CTRL_END, 0, crc24(data)));
+    w.responses = device_burst_data.size() + 1;
+    ids.push_back(id);
+    device_burst_data.push_back(data);
+    device_burst_ids.push_back(ids);
+    device_q.push_back(w);
+  endtask
+
+  // SEARCH ENGINE
+  typedef struct {
+    bit [15:0] seq;
+    word_t     data;
+    longint    due;
+  } engine_item_t;
+
+  engine_item_t engine_pending [$];
+  engine_item_t engine_inject [$];
+  bit     engine_busy [512] = '{default: 0};
+  int     engine_delay_min = 4;
+  int     engine_delay_max = 60;
+  int engine_ready_low_pct = 0;
+  bit engine_ready_block = 0;
+  bit engine_hold = 0;
+  int engine_duplicate_pct = 0;
+  bit engine_edge3_inject = 0;
+  bit engine_edge3_done = 0;
+  bit rsp_active = 0;
+  longint se_req_count = 0;
+  longint se_rsp_count = 0;
+  longint engine_stale_sent = 0;
+
+  function automatic word_t engine_answer(word_t request);
+    word_t data;
+    data = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+    data[255:248] = 8'($urandom_range(8'hDF, 0));
+    data[247:240] = request[119:112];
+    data[239:208] = request[87:56];
+    return data;
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit edge_low_effective;
+    // Port levels around a reset. "Edge 3" may name the edge that samples
+    // se_rsp_ready high or the edge that drives it high, so edge 3 itself (and
+    // the third edge sampling the pin low) may show either level.
+    if (core_running && !(core_rst_n && core_high_edges == 2)) begin
+      if ($isunknown(se_req_valid) || se_rsp_ready !== 1'b1) bench_fail($sformatf("se_rsp_ready is %b out of core reset", se_rsp_ready));
+    end else if (!core_running && !(!core_rst_n && core_low_edges == 2) && (core_low_edges >= 2 || (core_rst_n && core_high_edges < 2))) begin
+      if (se_rsp_ready !== 1'b0 || se_req_valid !== 1'b0) bench_fail($sformatf("se_req_valid %b, se_rsp_ready %b while the core is in reset", se_req_valid, se_rsp_ready));
+    end
+
+    if (se_req_valid === 1'b1 && se_req_ready === 1'b1) begin
+      engine_item_t item;
+      if ($isunknown({se_req_seq, se_req_data})) bench_fail("unknown bits on se_req");
+      model.engine_request(se_req_seq, se_req_data, core_cycle);
+      if (engine_busy[se_req_seq[8:0]]) bench_fail($sformatf("se_req sequence %0d reused while the engine still holds it", se_req_seq));
+      engine_busy[se_req_seq[8:0]] = 1;
+      item.seq = se_req_seq;
+      item.data = engine_answer(se_req_data);
+      item.due = core_cycle + $urandom_range(engine_delay_max, engine_delay_min);
+      engine_pending.push_back(item);
+      se_req_count++;
+    end
+
+    if (se_rsp_valid && se_rsp_ready === 1'b1) begin
+      bit taken;
+      taken = model.engine_result(se_rsp_seq, se_rsp_data, core_cycle);
+      se_rsp_count++;
+      rsp_active = 0;
+    end
+
+    // core reset tracking
+    edge_low_effective = !core_rst_n && core_low_edges == 1;
+    if (!core_rst_n) begin
+      core_low_edges <= core_low_edges + 1;
+      core_high_edges <= 0;
+    end else begin
+      core_high_edges <= core_high_edges + 1;
+      core_low_edges <= 0;
+    end
+    if (edge_low_effective) begin
+      core_running <= 0;
+      se_rsp_valid <= 0;
+      core_reset_cycle = core_cycle;
+      core_cut_until = core_cycle + 64;
+      model.core_reset(core_cycle, core_cycle + 64);
+      for (int s = 0; s < 512; s++) engine_busy[s] = 0;
+      engine_stale_sent += engine_pending.size();
+      rsp_active = 0;
+    end
+    if (core_rst_n && core_high_edges == 1) begin
+      core_running <= 1;
+      core_release_edge3 = core_cycle + 1;
+    end
+
+    // next engine result
+    if (!rsp_active && !((core_running && !edge_low_effective) || (core_rst_n && core_high_edges == 1))) begin
+      se_rsp_valid <= 0;
+    end else if (!rsp_active) begin
+      int pick;
+      pick = -1;
+      if (core_rst_n && core_high_edges == 1 && engine_edge3_inject) begin
+        engine_item_t item;
+        item.seq = 16'($urandom_range(511));
+        item.data = '0;
+        engine_inject.push_front(item);
+        engine_edge3_inject = 0;
+        engine_edge3_done = 1;
+      end
+      if (engine_inject.size() > 0) begin
+        se_rsp_seq <= engine_inject[0].seq;
+        se_rsp_data <= engine_inject[0].data;
+        se_rsp_valid <= 1;
+        void'(engine_inject.pop_front());
+        rsp_active = 1;
+      end else if (!engine_hold) begin
+        for (int i = 0; i < engine_pending.size(); i++) begin
+          if (engine_pending[i].due <= core_cycle && (pick < 0 || $urandom_range(3) == 0)) pick = i;
+        end
+        if (pick >= 0) begin
+          engine_item_t item;
+          item = engine_pending[pick];
+          engine_pending.delete(pick);
+          engine_busy[item.seq[8:0]] = 0;
+          se_rsp_seq <= item.seq;
+          se_rsp_data <= item.data;
+          se_rsp_valid <= 1;
+          rsp_active = 1;
+          if ($urandom_range(99) < engine_duplicate_pct) engine_duplicate(item);
+        end else begin
+          se_rsp_valid <= 0;
+        end
+      end else begin
+        se_rsp_valid <= 0;
+      end
+    end
+
+    if (engine_ready_block) se_req_ready <= 0;
+    else se_req_ready <= $urandom_range(99) >= engine_ready_low_pct;
+  end
+
+  // A second result for a sequence is safe to send while the sequence cannot
+  // have been handed to a newer request.
+  function automatic void engine_duplicate(engine_item_t item);
+    int id;
+    id = int'(item.data[239:208]);
+    if (id < 0 || id >= model.requests.size()) return;
+    if (model.requests_after(model.requests[id]) > 400) return;
+    item.data[31:0] = $urandom();
+    engine_inject.push_back(item);
+  endfunction
+
+  // STATUS AND SETTINGS
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_status_clear(int limit);
+    bit [31:0] status;
+    int waited;
+    waited = 0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status == 0) break;
+      wait_core(32);
+      waited += 32;
+      if (waited > limit) bench_fail($sformatf("STATUS stays %08h", status));
+    end
+  endtask
+
+  // Wait until every request sent has its result and the engine and next device are idle.
+  task automatic wait_quiet(string what, int limit);
+    longint start;
+    int stable;
+    start = core_cycle;
+    stable = 0;
+    while (stable < 200) begin
+      @(posedge core_clk);
+      if (host_q.size() == 0 && model.expect_q.size() == 0 && engine_pending.size() == 0 && engine_inject.size() == 0
+          && !rsp_active && device_pending.size() == 0 && device_q.size() == 0 && !up_in_burst && !dn_in_burst) stable++;
+      else stable = 0;
+      if (core_cycle - start > limit) begin
+        int head;
+        head = -1;
+        if (model.expect_q.size() > 0) head = model.expect_q[0].id;
+        bench_fail($sformatf("%s: traffic not complete after %0d cycles (%0d results waiting, head request %0d, %0d engine and %0d device answers pending)",
+                             what, limit, model.expect_q.size(), head, engine_pending.size(), device_pending.size()));
+      end
+    end
+  endtask
+
+  // Let pending bursts settle with one burst that must be taken, then wait.
+  task automatic settle(string what, int limit);
+    if (model.pending.size() > 0) host_burst(1, 0, 1);
+    wait_quiet(what, limit);
+    model.flush_pending(what);
+  endtask
+
+  // START OF RUN
+  task automatic release_resets(int drain);
+    repeat (12) @(posedge hclk);
+    @(posedge hclk);
+    hrst_n <= 1;
+    repeat (4) @(posedge hclk);
+    reg_expect(REG_ID, 32'h4C415201, "ID");
+    reg_expect(REG_STATUS, 32'h0000000F, "STATUS with four domains in reset");
+    reg_expect(REG_DRAIN, 32'd4096, "DRAIN reset value");
+    reg_write(REG_DRAIN, drain);
+    fork
+      begin @(posedge core_clk); core_rst_n <= 1; end
+      begin @(posedge rx_up_clk); rx_up_rst_n <= 1; end
+      begin @(posedge rx_dn_clk); rx_dn_rst_n <= 1; end
+      begin @(posedge tx_clk); tx_rst_n <= 1; end
+    join
+    host_counting = 1;
+    device_counting = 1;
+    wait_status_clear(drain + 400);
+  endtask
+
+  task automatic start_run(int drain = 64);
+    model.timeout_settings(15, 256);
+    crc24_check_values();
+    framing_self_test();
+    release_resets(drain);
+  endtask
+
+  // The burst encoder and the monitor's CRC see the same words.
+  task automatic framing_self_test();
+    word_t data[$];
+    lar_burst b;
+    int saved;
+    for (int n = 1; n <= 8; n++) begin
+      word_t words[$];
+      bit [23:0] crc;
+      for (int i = 0; i < n; i++) words.push_back({$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()});
+      crc = crc24(words);
+      words.push_back(0);
+      if (crc24_step(crc, 0) != crc24(words)) bench_fail("CRC24 does not chain over words");
+    end
+    saved = model.requests.size();
+    b = build_burst(3, 0, 1, 0, data);
+    if (data.size() != 3 || b.requests.size() < 1 || slot_id(data[0][127:0]) != saved || data[0][111:88] > 24'h0FFFFF)
+      bench_fail("burst builder self-test");
+    b.state = BURST_BAD;
+    foreach (b.requests[i]) b.requests[i].state = REQ_REFUSED;
+  endtask
+
+  task automatic pass();
+    if (model.expect_q.size() != 0 || model.pending.size() != 0) bench_fail("results still expected at the end of the run");
+    $display("run %s: %0d requests, %0d results checked, %0d lost to resets, %0d timeouts, %0d engine requests, %0d forwards, %0d responses, %0d core cycles",
+             test_name, model.requests.size(), model.results_seen, model.results_lost, model.timeouts_seen,
+             model.engine_requests, dn_forwards_seen, device_responses_sent, core_cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    bit [31:0] results_a, open_a, results_b, open_b, again;
+    longint seen_a0, seen_a1, seen_b0, seen_b1, cycle_a, cycle_b;
+    longint up_words_a, tx_edges_a, se_req_a;
+    longint results, cycles;
+    real gbps, occupancy, engine_rate;
+
+    start_run();
+    program_standard_table();
+    mix_local = 45;
+    mix_forward = 35;
+    mix_reject = 15;
+    mix_empty = 2;
+    device_delay_min = 20;
+    device_delay_max = 120;
+    device_in_order = 0;
+    engine_delay_min = 8;
+    engine_delay_max = 120;
+    host_background = 1;
+    host_background_min = 4;
+    host_background_max = 8;
+    fork host_background_run(); join_none
+
+    wait_core(1500);
+    seen_a0 = model.results_seen;
+    reg_write(REG_PERF_SNAPSHOT, 1);
+    seen_a1 = model.results_seen;
+    cycle_a = core_cycle;
+    up_words_a = up_data_words;
+    tx_edges_a = tx_edges;
+    se_req_a = se_req_count;
+    reg_read(REG_MERGE_RESULTS_SNAP, results_a);
+    reg_read(REG_MERGE_OPEN_SNAP, open_a);
+
+    wait_core(2500);
+    seen_b0 = model.results_seen;
+    reg_write(REG_PERF_SNAPSHOT, 1);
+    seen_b1 = model.results_seen;
+    cycle_b = core_cycle;
+    reg_read(REG_MERGE_RESULTS_SNAP, results_b);
+    reg_read(REG_MERGE_OPEN_SNAP, open_b);
+    reg_read(REG_MERGE_RESULTS_SNAP, again);
+    if (again != results_b) bench_fail("MERGE_RESULTS_SNAP changed without a snapshot");
+
+    // Results written lead those seen on the host link by the host transmit FIFO.
+    if (results_a < seen_a0 || results_a > seen_a1 + 144) bench_fail($sformatf("MERGE_RESULTS_SNAP %0d with %0d to %0d results seen on the host link", results_a, seen_a0, seen_a1));
+    if (results_b < seen_b0 || results_b > seen_b1 + 144) bench_fail($sformatf("MERGE_RESULTS_SNAP %0d with %0d to %0d results seen on the host link", results_b, seen_b0, seen_b1));
+    results = longint'(results_b) - longint'(results_a);
+    cycles = longint'(open_b) - longint'(open_a);
+    if (results <= 0 || cycles <= 0) bench_fail($sformatf("merge counters did not move: %0d results in %0d open cycles", results, cycles));
+    if (results > cycles + 5) bench_fail($sformatf("%0d results written in %0d open cycles", results, cycles));
+    if (cycles > cycle_b - cycle_a + 64) bench_fail($sformatf("%0d open cycles in a window of %0d cycles", cycles, cycle_b - cycle_a));
+    if (!router_xoff_up_seen) bench_fail("the router never sent xoff to the host under sustained traffic");
+
+    gbps = 256.0 * results / (cycles * core_period_ns);
+    occupancy = 100.0 * (up_data_words - up_words_a) / (tx_edges - tx_edges_a);
+    engine_rate = 1.0 * (se_req_count - se_req_a) / (cycle_b - cycle_a);
+    $display("FIGURE merge_gbps %0.1f", gbps);
+    $display("merge window %0d core cycles, %0d results in %0d open cycles", cycle_b - cycle_a, results, cycles);
+    $display("host link occupancy %0.1f %% of tx cycles carry a result", occupancy);
+    $display("engine interface rate %0.3f requests per core cycle (%0.1f Gb/s)", engine_rate, engine_rate * 256.0 / core_period_ns);
+
+    host_background = 0;
+    settle("workload", 20000);
+    check_counters();
+    pass();
+  endtask
+
+  // BURSTS
+  task automatic run_bursts();
+    start_run();
+    set_timeout(4, 32);
+    program_standard_table();
+    mix_empty = 10;
+
+    for (int n = 1; n <= 8; n++) host_burst(n);
+    for (int n = 8; n >= 1; n--) host_burst(n);
+    for (int i = 0; i < 120; i++) begin
+      int pick;
+      while (host_q.size() > 30) @(posedge rx_up_clk);
+      pick = $urandom_range(11);
+      case (pick)
+        0: host_burst($urandom_range(8, 1), 0, 0, 1);
+        1: host_burst(8, 0, 0, 2);
+        2: host_empty_burst();
+        3: begin
+          host_burst($urandom_range(4, 1), 0, 0, 3);
+        end
+        4: host_stray(0);
+        5: host_stray(1);
+        default: host_burst($urandom_range(8, 1));
+      endcase
+    end
+
+    device_in_order = 0;
+    for (int i = 0; i < 40; i++) begin
+      wait_core(40);
+      case ($urandom_range(5))
+        0: device_script_burst(1, $urandom_range(8, 1));
+        1: device_script_burst(2, 9);
+        2: device_script_burst(0, 0);
+        3: device_script_burst(3, $urandom_range(4, 1));
+        4: device_stray(0);
+        default: device_stray(1);
+      endcase
+    end
+    device_corrupt_pct = 5;
+    host_traffic(40);
+    device_corrupt_pct = 0;
+    settle("bursts", 40000);
+    check_counters();
+    pass();
+  endtask
+
+  // XOFF
+  task automatic run_xoff();
+    bit [31:0] dropped;
+    start_run();
+    program_standard_table();
+
+    // host that ignores xoff, so that whole bursts are dropped
+    host_honour_xoff = 0;
+    mix_empty = 0;
+    engine_delay_max = 30;
+    for (int i = 0; i < 160; i++) begin
+      while (host_q.size() > 24) @(posedge rx_up_clk);
+      host_burst(8, 1, 1);
+    end
+    host_honour_xoff = 1;
+    settle("host ignoring xoff", 30000);
+    reg_read(counter_address("UP_RX_DROPPED"), dropped);
+    if (dropped == 0) bench_fail("no burst was dropped while the host ignored xoff");
+    if (!router_xoff_up_seen) bench_fail("the router never sent xoff while the host ignored it");
+    check_counters();
+
+    // host sends xoff: the result bursts stop, idle words go on
+    host_background = 1;
+    fork host_background_run(); join_none
+    for (int round = 0; round < 2; round++) begin
+      longint results_before;
+      wait_core(300 + $urandom_range(200));
+      host_xoff = 1;
+      wait_core(60);
+      results_before = model.results_seen;
+      wait_core(400);
+      if (model.results_seen != results_before) bench_fail("results reached the host long after it sent xoff");
+      host_xoff = 0;
+      wait_core(100);
+      if (model.results_seen == results_before) bench_fail("results did not resume after the host cleared xoff");
+    end
+
+    // next device sends xoff: forwarded bursts pause
+    for (int round = 0; round < 2; round++) begin
+      longint forwards_before;
+      wait_core(300 + $urandom_range(200));
+      device_xoff = 1;
+      wait_core(60);
+      forwards_before = dn_forwards_seen;
+      wait_core(400);
+      if (dn_forwards_seen != forwards_before) bench_fail("forwards reached the next device long after it sent xoff");
+      device_xoff = 0;
+      wait_core(100);
+      if (dn_forwards_seen == forwards_before) bench_fail("forwards did not resume after the next device cleared xoff");
+    end
+    host_background = 0;
+    settle("xoff", 30000);
+    check_counters();
+    pass();
+  endtask
+
+  // CORE RESET
+  task automatic run_core_reset();
+    bit [31:0] status, value;
+    start_run(600);
+    program_standard_table();
+    engine_delay_min = 50;
+    engine_delay_max = 200;
+    device_delay_min = 50;
+    device_delay_max = 200;
+    device_in_order = 0;
+    host_background = 1;
+    host_background_may_drop = 1;
+    fork host_background_run(); join_none
+    wait_core(1200 + $urandom_range(400));
+
+    // quiet host for a few cycles, then reset with answers outstanding
+    host_background = 0;
+    host_pause = 1;
+    wait_core(20);
+    if (engine_pending.size() == 0 || device_pending.size() == 0) bench_fail("bench: no engine or device answers outstanding at the core reset");
+    device_may_lose = 1;
+    engine_edge3_inject = 1;
+    @(posedge core_clk);
+    core_rst_n <= 0;
+    wait_core(4);
+    reg_read(REG_STATUS, status);
+    if (!status[0]) bench_fail($sformatf("STATUS %08h does not show the core in reset", status));
+    reg_write(REG_RANGE_COMMIT, 1, 1);
+    reg_write(REG_RANGE_LOAD, 1, 1);
+    reg_read(counter_address("REQUESTS"), value, 1);
+    wait_core(8);
+    @(posedge core_clk);
+    core_rst_n <= 1;
+    wait_core(4);
+    reg_read(REG_STATUS, status);
+    if (!status[4]) bench_fail($sformatf("STATUS %08h does not show the drain time", status));
+    wait_core(60);
+    device_may_lose = 0;
+    if (!engine_edge3_done) bench_fail("bench: no engine result at edge 3");
+
+    // table again, within the drain time
+    program_standard_table();
+    wait_status_clear(2000);
+    if (engine_pending.size() != 0) bench_fail("bench: engine answers from before the reset outlast the drain time");
+    if (device_pending.size() != 0) bench_fail("bench: responses from before the reset outlast the drain time");
+    counter_expect("ENGINE_DROPPED", model.tally_lo["ENGINE_DROPPED"], model.tally_hi["ENGINE_DROPPED"]);
+    counter_expect("REQUESTS", 0, 0);
+
+    host_pause = 0;
+    host_background_may_drop = 0;
+    host_background = 1;
+    fork host_background_run(); join_none
+    wait_core(2000);
+    host_background = 0;
+    settle("after the core reset", 20000);
+    check_counters();
+    pass();
+  endtask
+
+  // RX RESETS
+  task automatic run_rx_reset();
+    bit [31:0] status, value;
+    start_run();
+    set_timeout(5, 40);
+    program_standard_table();
+    device_in_order = 0;
+
+    // rx_up reset in mid-traffic
+    host_background = 1;
+    host_background_words = 1;
+    fork host_background_run(); join_none
+    wait_core(1000 + $urandom_range(300));
+    host_background = 0;
+    host_background_words = 0;
+    host_background_may_drop = 1;
+    @(posedge rx_up_clk);
+    rx_up_rst_n <= 0;
+    host_q.delete();
+    host_counting = 0;
+    repeat (3) @(posedge rx_up_clk);
+    model.rx_up_reset();
+    host_stray(0);
+    host_burst(2, 1, 1, 1);
+    reg_read(REG_STATUS, status);
+    if (!status[1]) bench_fail($sformatf("STATUS %08h does not show rx_up in reset", status));
+    reg_read(counter_address("UP_RX_GOOD"), value, 1);
+    repeat (12) @(posedge rx_up_clk);
+    host_q.delete();
+    host_counting = 1;
+    host_start_edge = 23;
+    host_q.push_back(link_word(1, control_word(CTRL_START, 0, 0)));
+    host_burst(3, 0, 1);
+    rx_up_rst_n <= 1;
+    repeat (30) @(posedge rx_up_clk);
+    if (!host_first_edge_hit) bench_fail("bench: start word at edge 23 not sent");
+    host_background = 1;
+    fork host_background_run(); join_none
+    wait_core(800);
+    host_background = 0;
+    settle("after the rx_up reset", 20000);
+    check_counters();
+
+    // rx_dn reset in mid-traffic: lost responses end as timeouts
+    device_delay_min = 20;
+    device_delay_max = 80;
+    host_background = 1;
+    host_background_may_drop = 0;
+    fork host_background_run(); join_none
+    wait_core(800 + $urandom_range(300));
+    @(posedge rx_dn_clk);
+    rx_dn_rst_n <= 0;
+    model.responses_at_risk(core_cycle - 24);
+    device_may_lose = 1;
+    device_pause = 1;
+    device_counting = 0;
+    model.rx_dn_reset();
+    repeat (3) @(posedge rx_dn_clk);
+    reg_read(REG_STATUS, status);
+    if (!status[2]) bench_fail($sformatf("STATUS %08h does not show rx_dn in reset", status));
+    reg_read(counter_address("DN_RX_GOOD"), value, 1);
+    repeat (12) @(posedge rx_dn_clk);
+    rx_dn_rst_n <= 1;
+    repeat (2) @(posedge rx_dn_clk);
+    device_counting = 1;
+    model.rx_dn_reset();
+    repeat (22) @(posedge rx_dn_clk);
+    device_pause = 0;
+    repeat (40) @(posedge rx_dn_clk);
+    device_may_lose = 0;
+    wait_core(1000);
+    host_background = 0;
+    settle("after the rx_dn reset", 20000);
+    check_counters();
+    pass();
+  endtask
+
+  // TX AND HCLK RESETS, COUNTER READS OF A DEAD DOMAIN
+  task automatic run_tx_hclk();
+    bit [31:0] value;
+    start_run();
+    set_timeout(5, 40);
+    program_standard_table();
+    host_tag_from_id = 1;
+    device_in_order = 0;
+
+    // tx reset in mid-traffic
+    host_background = 1;
+    fork host_background_run(); join_none
+    wait_core(1200 + $urandom_range(300));
+    @(posedge tx_clk);
+    tx_rst_n <= 0;
+    repeat (4) @(posedge tx_clk);
+    model.tx_reset(200);
+    reg_read(REG_STATUS, value);
+    if (!value[3]) bench_fail($sformatf("STATUS %08h does not show tx in reset", value));
+    repeat (10) @(posedge tx_clk);
+    tx_rst_n <= 1;
+    wait_core(1000);
+    host_background = 0;
+    settle("after the tx reset", 20000);
+    check_counters();
+
+    // hclk reset in mid-traffic, access at edge 3
+    host_background = 1;
+    fork host_background_run(); join_none
+    wait_core(500);
+    @(posedge hclk);
+    hrst_n <= 0;
+    repeat (10) @(posedge hclk);
+    hrst_n <= 1;
+    ahb_transfer(1, REG_XOFF_LEVEL, 32'h30, 3'd2, 3);
+    if (ahb_last_error) bench_fail("AHB write at edge 3 after the hclk reset ended with ERROR");
+    reg_expect(REG_XOFF_LEVEL, 32'h30, "XOFF_LEVEL written at edge 3");
+    reg_expect(REG_TICK_PERIOD, 256, "TICK_PERIOD after the hclk reset");
+    reg_expect(REG_TIMEOUT, 15, "TIMEOUT after the hclk reset");
+    reg_expect(REG_DRAIN, 4096, "DRAIN after the hclk reset");
+    reg_expect(REG_RANGE_INDEX, 0, "RANGE_INDEX after the hclk reset");
+    reg_expect(REG_RANGE_LOW, 0, "RANGE_LOW after the hclk reset");
+    reg_expect(REG_RANGE_HIGH, 0, "RANGE_HIGH after the hclk reset");
+    reg_expect(REG_RANGE_ACTION, 0, "RANGE_ACTION after the hclk reset");
+    reg_expect(REG_STATUS, 0, "STATUS after the hclk reset");
+    model.timeout_settings(15, 256);
+    reg_write(REG_XOFF_LEVEL, 64);
+    wait_core(800);
+    host_background = 0;
+    settle("after the hclk reset", 20000);
+    check_counters();
+
+    // counter read with rx_dn in reset, then with its clock stopped
+    @(posedge rx_dn_clk);
+    rx_dn_rst_n <= 0;
+    device_counting = 0;
+    repeat (4) @(posedge rx_dn_clk);
+    reg_read(counter_address("DN_RX_GOOD"), value, 1);
+    reg_read(counter_address("DN_RX_STRAY"), value, 1);
+    repeat (8) @(posedge rx_dn_clk);
+    rx_dn_rst_n <= 1;
+    repeat (30) @(posedge rx_dn_clk);
+    model.rx_dn_reset();
+    device_counting = 1;
+    counter_expect("DN_RX_GOOD", 0, 0);
+
+    rx_dn_clock_stopped = 1;
+    wait_core(8);
+    reg_read(counter_address("DN_RX_GOOD"), value, 1);
+    if (ahb_last_waits < 64 || ahb_last_waits > 96) bench_fail($sformatf("counter read with rx_dn_clk stopped ended after %0d wait states", ahb_last_waits));
+    reg_read(counter_address("DN_RX_BAD"), value, 1);
+    rx_dn_clock_stopped = 0;
+    wait_core(40);
+    counter_expect("DN_RX_GOOD", 0, 0);
+    counter_expect("DN_RX_BAD", 0, 0);
+
+    host_background = 1;
+    fork host_background_run(); join_none
+    wait_core(600);
+    host_background = 0;
+    settle("after the rx_dn clock stop", 20000);
+    check_counters();
+    pass();
+  endtask
+
+  // TAGS
+  task automatic wait_forwards_settled(int limit);
+    int waited;
+    waited = 0;
+    while (host_q.size() > 0 || model.expect_q.size() > 0 && !all_forwards_out()) begin
+      wait_core(16);
+      waited += 16;
+      if (waited > limit) bench_fail("forwards do not reach the next device");
+    end
+  endtask
+
+  function automatic bit all_forwards_out();
+    foreach (model.expect_q[i]) begin
+      lar_request r;
+      bit [3:0] kinds;
+      r = model.expect_q[i];
+      kinds = model.allowed_kinds(r, core_cycle);
+      if (kinds[KIND_FORWARD] && !r.seen_forward) return 0;
+      if (kinds[KIND_LOCAL] && !r.seen_local) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic run_tags();
+    int timed_out[$];
+    start_run();
+    set_timeout(5, 40);
+    program_standard_table();
+    device_in_order = 0;
+
+    // duplicates, invented tags, lost and corrupted responses
+    mix_local = 20;
+    mix_forward = 70;
+    mix_reject = 10;
+    device_hold_all = 1;
+    host_traffic(12, 2, 6);
+    wait_forwards_settled(4000);
+    for (int t = 0; t < TAGS; t++) begin
+      if (model.tag_owner[t] == null && $urandom_range(3) == 0) device_send_unknown(8'(t), -1);
+    end
+    device_duplicate_pct = 20;
+    device_lose_pct = 10;
+    device_corrupt_pct = 10;
+    device_hold_all = 0;
+    wait_quiet("tag faults", 20000);
+    device_duplicate_pct = 0;
+    device_lose_pct = 0;
+    device_corrupt_pct = 0;
+
+    // answers for timed-out tags, after their timeout results
+    foreach (model.requests[i]) begin
+      if (model.requests[i].seen_forward && model.requests[i].response_data.size() == 0) timed_out.push_back(i);
+    end
+    foreach (timed_out[i]) device_send_unknown(model.requests[timed_out[i]].router_tag, timed_out[i]);
+    wait_quiet("late answers", 4000);
+    check_counters();
+
+    // answers near the timeout
+    device_delay_min = 150;
+    device_delay_max = 230;
+    host_traffic(10, 2, 6);
+    wait_quiet("answers near the timeout", 20000);
+    wait_core(400);
+    check_counters();
+
+    // uneven banks: even tags held, timeout off
+    set_timeout(0, 40);
+    device_delay_min = 8;
+    device_delay_max = 40;
+    device_hold_even = 1;
+    mix_forward = 80;
+    mix_local = 10;
+    host_background = 1;
+    fork host_background_run(); join_none
+    wait_core(1800);
+    device_hold_even = 0;
+    wait_core(600);
+    host_background = 0;
+    settle("uneven tag banks", 20000);
+    check_counters();
+
+    // downstream link blocked for more than two timeout periods
+    set_timeout(4, 32);
+    device_delay_min = 10;
+    device_delay_max = 40;
+    host_background = 1;
+    fork host_background_run(); join_none
+    wait_core(400);
+    device_xoff = 1;
+    wait_core(350);
+    device_xoff = 0;
+    wait_core(400);
+    device_ready_block = 1;
+    wait_core(350);
+    device_ready_block = 0;
+    wait_core(600);
+    host_background = 0;
+    settle("blocked downstream link", 20000);
+    wait_core(300);
+    check_counters();
+    pass();
+  endtask
+
+  // WINDOW AND ENGINE
+  task automatic run_engine();
+    start_run();
+    program_standard_table();
+    mix_local = 85;
+    mix_forward = 5;
+    mix_reject = 5;
+
+    // window exhaustion
+    engine_hold = 1;
+    host_background = 1;
+    fork host_background_run(); join_none
+    wait_core(1600);
+    if (se_req_count > WINDOW) bench_fail($sformatf("%0d engine requests with the engine holding every result", se_req_count));
+    if (model.last_engine_id < 0) bench_fail("no engine request while the window should fill");
+    if (model.requests[model.last_engine_id].order + 1 - model.results_seen < WINDOW - 32)
+      bench_fail($sformatf("window did not fill: %0d requests taken, %0d results", model.requests[model.last_engine_id].order + 1, model.results_seen));
+    engine_hold = 0;
+    wait_core(1000);
+
+    // back-pressure and out-of-order results
+    engine_ready_low_pct = 50;
+    engine_delay_min = 1;
+    engine_delay_max = 300;
+    wait_core(1500);
+    engine_ready_block = 1;
+    wait_core(300);
+    engine_ready_block = 0;
+    engine_ready_low_pct = 10;
+
+    // duplicates and results for wrong sequences
+    engine_duplicate_pct = 15;
+    mix_local = 50;
+    mix_forward = 35;
+    for (int i = 0; i < 200; i++) begin
+      engine_item_t item;
+      wait_core($urandom_range(12, 2));
+      item.data = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+      case ($urandom_range(2))
+        0: begin
+          item.seq = 16'($urandom_range(511)) | 16'($urandom_range(127, 1) << 9);
+          engine_inject.push_back(item);
+        end
+        1: begin
+          int id;
+          id = model.requests.size() - 1 - $urandom_range(200, 20);
+          if (id >= 0 && model.requests[id].state == REQ_TAKEN && model.requests[id].seen_forward) begin
+            item.seq = 16'(model.requests[id].seq);
+            engine_inject.push_back(item);
+          end
+        end
+        default: begin
+          int id;
+          id = model.requests.size() - 1 - $urandom_range(300, 60);
+          if (id >= 0 && model.requests[id].state == REQ_TAKEN && model.requests[id].done) begin
+            item.seq = 16'(model.requests[id].seq);
+            engine_inject.push_back(item);
+          end
+        end
+      endcase
+    end
+    engine_duplicate_pct = 0;
+    host_background = 0;
+    settle("engine faults", 20000);
+    check_counters();
+    pass();
+  endtask
+
+  // RANGE TABLE AND AHB
+  task automatic run_range_ahb();
+    bit [31:0] value;
+    int entries;
+    bit [11:0] unmapped [11];
+    unmapped = '{12'h018, 12'h01C, 12'h038, 12'h03C, 12'h044, 12'h0FC, 12'h130, 12'h13C, 12'h16C, 12'h200, 12'hFFC};
+    start_run();
+
+    // reset values, widths, write-only registers
+    reg_expect(REG_XOFF_LEVEL, 64, "XOFF_LEVEL reset value");
+    reg_expect(REG_TICK_PERIOD, 256, "TICK_PERIOD reset value");
+    reg_expect(REG_TIMEOUT, 15, "TIMEOUT reset value");
+    reg_expect(REG_RANGE_INDEX, 0, "RANGE_INDEX reset value");
+    reg_expect(REG_RANGE_LOW, 0, "RANGE_LOW reset value");
+    reg_expect(REG_RANGE_HIGH, 0, "RANGE_HIGH reset value");
+    reg_expect(REG_RANGE_ACTION, 0, "RANGE_ACTION reset value");
+    reg_write(REG_XOFF_LEVEL, 32'hFFFFFFFF);
+    reg_expect(REG_XOFF_LEVEL, 32'h7F, "XOFF_LEVEL width");
+    reg_write(REG_XOFF_LEVEL, 64);
+    reg_write(REG_TICK_PERIOD, 32'hFFFFFFFF);
+    reg_expect(REG_TICK_PERIOD, 32'hFFFF, "TICK_PERIOD width");
+    reg_write(REG_TICK_PERIOD, 256);
+    reg_write(REG_TIMEOUT, 32'hFFFFFFFF);
+    reg_expect(REG_TIMEOUT, 32'hF, "TIMEOUT width");
+    reg_write(REG_TIMEOUT, 15);
+    reg_write(REG_DRAIN, 32'hFFFFFFFF);
+    reg_expect(REG_DRAIN, 32'hFFFF, "DRAIN width");
+    reg_write(REG_DRAIN, 64);
+    reg_write(REG_RANGE_INDEX, 32'hFFFFFFFF);
+    reg_expect(REG_RANGE_INDEX, 32'h7F, "RANGE_INDEX width");
+    reg_write(REG_RANGE_LOW, 32'hFFFFFFFF);
+    reg_expect(REG_RANGE_LOW, 32'hFFFFFF, "RANGE_LOW width");
+    reg_write(REG_RANGE_HIGH, 32'hFFFFFFFF);
+    reg_expect(REG_RANGE_HIGH, 32'hFFFFFF, "RANGE_HIGH width");
+    reg_write(REG_RANGE_ACTION, 32'hFFFFFFFF);
+    reg_expect(REG_RANGE_ACTION, 32'h13, "RANGE_ACTION width");
+    reg_expect(REG_RANGE_COMMIT, 0, "RANGE_COMMIT read");
+    reg_expect(REG_RANGE_LOAD, 0, "RANGE_LOAD read");
+    reg_expect(REG_PERF_SNAPSHOT, 0, "PERF_SNAPSHOT read");
+    model.timeout_settings(15, 256);
+
+    // entry count: load works below RANGE_ENTRIES and fails at and above it
+    entries = -1;
+    for (int i = 0; i < 128; i++) begin
+      reg_write(REG_RANGE_INDEX, i);
+      ahb_transfer(1, REG_RANGE_LOAD, 1, 3'd2);
+      if (ahb_last_error && entries < 0) entries = i;
+      if (!ahb_last_error && entries >= 0) bench_fail($sformatf("RANGE_LOAD of entry %0d works above the first failing entry %0d", i, entries));
+    end
+    if (entries < 16 || entries > 80) bench_fail($sformatf("RANGE_LOAD shows %0d range entries", entries));
+    $display("range table has %0d entries", entries);
+
+    // ERROR cases, each leaving the registers unchanged
+    range_stage(7'(entries), 24'h00ABCD, 24'hFFFFFF, ACTION_REJECT, 1);
+    reg_write(REG_RANGE_COMMIT, 1, 1);
+    reg_write(REG_RANGE_INDEX, 127);
+    reg_write(REG_RANGE_COMMIT, 1, 1);
+    reg_write(REG_RANGE_LOAD, 1, 1);
+    reg_expect(REG_RANGE_LOW, 24'h00ABCD, "RANGE_LOW after a failed load");
+    reg_write(REG_XOFF_LEVEL, 64);
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      ahb_transfer(1, REG_XOFF_LEVEL, 32'h11, 3'(size));
+      if (!ahb_last_error) bench_fail($sformatf("write of size %0d ended with OKAY", size));
+      ahb_transfer(0, REG_ID, 0, 3'(size));
+      if (!ahb_last_error) bench_fail($sformatf("read of size %0d ended with OKAY", size));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb_transfer(1, REG_XOFF_LEVEL + 12'(offset), 32'h12, 3'd2);
+      if (!ahb_last_error) bench_fail($sformatf("misaligned write at offset %0d ended with OKAY", offset));
+      ahb_transfer(0, REG_ID + 12'(offset), 0, 3'd2);
+      if (!ahb_last_error) bench_fail($sformatf("misaligned read at offset %0d ended with OKAY", offset));
+    end
+    for (int i = 0; i < 11; i++) begin
+      reg_read(unmapped[i], value, 1);
+      reg_write(unmapped[i], 32'hFFFFFFFF, 1);
+    end
+    reg_write(REG_ID, 0, 1);
+    reg_write(REG_STATUS, 32'hFF, 1);
+    for (int i = 0; i < 23; i++) reg_write(counter_address(COUNTER_NAMES[i]), 32'h1234, 1);
+    reg_expect(REG_XOFF_LEVEL, 64, "XOFF_LEVEL after refused writes");
+    reg_expect(REG_ID, 32'h4C415201, "ID after a refused write");
+    counter_expect("REQUESTS", 0, 0);
+
+    // load read-back
+    range_write(9, 24'h123456, 24'h234567, 2'd3, 1);
+    range_stage(2, 24'h0, 24'h1, 0, 0);
+    reg_write(REG_RANGE_INDEX, 9);
+    reg_write(REG_RANGE_LOAD, 1);
+    reg_expect(REG_RANGE_LOW, 24'h123456, "RANGE_LOW after load");
+    reg_expect(REG_RANGE_HIGH, 24'h234567, "RANGE_HIGH after load");
+    reg_expect(REG_RANGE_ACTION, 32'h13, "RANGE_ACTION after load");
+    reg_expect(REG_RANGE_INDEX, 9, "RANGE_INDEX after load");
+    range_write(9, 24'h123456, 24'h234567, 2'd3, 0);
+    reg_write(REG_RANGE_LOAD, 1);
+    reg_expect(REG_RANGE_ACTION, 32'h03, "RANGE_ACTION after load of an invalid entry");
+
+    // overlapping entries and a high entry
+    program_standard_table();
+    range_write(7'(entries - 1), 24'hF00000, 24'hFFFFFF, ACTION_LOCAL, 1);
+    range_write(6, 24'h180000, 24'h1BFFFF, ACTION_LOCAL, 1);
+    range_write(7, 24'h800000, 24'h7FFFFF, ACTION_LOCAL, 1);
+
+    // commits to an entry in use while matching requests flow
+    mix_local = 40;
+    mix_forward = 40;
+    mix_reject = 10;
+    host_background = 1;
+    fork host_background_run(); join_none
+    for (int i = 0; i < 40; i++) begin
+      wait_core($urandom_range(60, 5));
+      case ($urandom_range(3))
+        0: range_write(1, 24'h100000, 24'h1FFFFF, ACTION_LOCAL, 1);
+        1: range_write(1, 24'h100000, 24'h1FFFFF, ACTION_FORWARD, 1);
+        2: range_write(1, 24'h100000, 24'h1FFFFF, ACTION_REJECT, 1);
+        default: range_write(1, 24'h140000, 24'h1FFFFF, ACTION_FORWARD, $urandom_range(1));
+      endcase
+      if ($urandom_range(3) == 0) range_write(0, 24'h000000, 24'h0FFFFF, $urandom_range(1) ? ACTION_FORWARD : ACTION_LOCAL, 1);
+    end
+    range_write(1, 24'h100000, 24'h1FFFFF, ACTION_FORWARD, 1);
+    range_write(0, 24'h000000, 24'h0FFFFF, ACTION_LOCAL, 1);
+    wait_core(400);
+    host_background = 0;
+    settle("range commits", 20000);
+    check_counters();
+    pass();
+  endtask
+
+  // RUN SELECTION
+  // Runs and the design review findings they cover:
+  //   workload     sustained two-slot traffic and the merge figure (R1, R7)
+  //   bursts       burst framing and CRC on both receive links (R1, R2, R3)
+  //   xoff         host ignoring xoff, host and next device sending xoff (R1)
+  //   core_reset   core reset alone with results outstanding (R4, R5)
+  //   rx_reset     rx_up and rx_dn resets alone (R3, R5)
+  //   tx_hclk      tx and hclk resets alone, counter reads of a dead domain (R3, R5, R10)
+  //   tags         tag faults, timeouts, uneven banks, blocked link (R3, R8)
+  //   engine       window exhaustion and engine faults (R4)
+  //   range_ahb    range table commits in use, AHB errors and registers
+  // One process per run keeps each generated coroutine small.
+  bit run_known = 0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
+    run_known = test_name inside {"workload", "bursts", "xoff", "core_reset", "rx_reset", "tx_hclk", "tags", "engine", "range_ahb"};
+    if (!run_known) bench_fail($sformatf("unknown test %s", test_name));
+  end
+
+  initial begin #1; if (test_name == "workload") run_workload(); end
+  initial begin #1; if (test_name == "bursts") run_bursts(); end
+  initial begin #1; if (test_name == "xoff") run_xoff(); end
+  initial begin #1; if (test_name == "core_reset") run_core_reset(); end
+  initial begin #1; if (test_name == "rx_reset") run_rx_reset(); end
+  initial begin #1; if (test_name == "tx_hclk") run_tx_hclk(); end
+  initial begin #1; if (test_name == "tags") run_tags(); end
+  initial begin #1; if (test_name == "engine") run_engine(); end
+  initial begin #1; if (test_name == "range_ahb") run_range_ahb(); end
+
+endmodule
