@@ -110,7 +110,11 @@ takes each burst as a whole or not at all:
   the burst bad. A bad burst is counted once in UP_RX_BAD and none of its
   words is used.
 - A data word or end word outside a burst is counted in UP_RX_STRAY and
-  ignored.
+  ignored. The end word that closes a bad or dropped burst is not stray.
+- An idle or reserved control word inside a burst is ignored, except for its
+  xoff bit.
+- A burst dropped for lack of room is counted as dropped only, whatever its
+  contents.
 - A good burst is counted in UP_RX_GOOD, and its slots become requests in
   order. An empty slot is skipped and takes no sequence number.
 
@@ -180,7 +184,8 @@ being taken to having their result written into the host transmit FIFO. When
 the window is full, or when a tag bank, the engine request queue or the
 downstream transmit FIFO could run short for the words already taken, the
 router stops taking words from the upstream receive FIFO until there is room.
-Requests are never dropped inside the core.
+Requests are never dropped inside the core, except by the resets (see
+Resets).
 
 Classification
 --------------
@@ -358,7 +363,8 @@ Offset   Name                   Domain     Counts
 0x12C    DN_TX_WORDS            tx         data words sent to the next device
 0x140    REQUESTS               core       requests taken (non-empty slots)
 0x144    LOCAL                  core       requests sent to the engine
-0x148    FORWARDED              core       requests forwarded
+0x148    FORWARDED              core       forwarded requests written into the
+                                           downstream transmit FIFO
 0x14C    REJECTED               core       error results 0xE0 and 0xE1
 0x150    UNKNOWN_RESPONSES      core       responses dropped
 0x154    ENGINE_DROPPED         core       engine results dropped
@@ -410,8 +416,12 @@ hclk       AHB state, all registers of the table       Transfers are ignored. A 
 
 While one side of a crossing FIFO is in reset, or its reset handshake is not
 complete, the other side stops: a receive framer drops each burst that starts
-and counts it as dropped, the core takes nothing from the FIFO and writes
-nothing into it, and a transmit framer sends idle words. A reset must last at
+and counts it as dropped (a burst already in progress when the handshake
+starts is counted as bad), the core takes nothing from the FIFO and writes
+nothing into it, and a transmit framer sends idle words. Results and
+forwarded requests that are on their way into a transmit FIFO when it is
+flushed are lost with the FIFO's contents, and are not counted in
+MERGE_RESULTS or FORWARDED. A reset must last at
 least 8 cycles of the slower of the two clocks, so that the handshake sees
 it. The core's drain time must be longer than the longest time a response or
 engine result can take, so that none from before the reset lands on a reused

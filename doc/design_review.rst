@@ -1,0 +1,167 @@
+Design review findings
+======================
+
+The plan was reviewed twice against the requirements before design work, by
+working concrete cases through it. Each row gives the failing case, its
+severity, the fix taken into the plan or the specification, and the test or
+run that covers it. Testbench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With both slots used at line rate, requests arrive at twice the rate at
+       which results leave. The window and the host transmit FIFO fill in
+       about 0.5 us, the upstream FIFO soon after, and a framer with no room
+       check overwrites unread words.
+     - high
+     - xoff bit in every control word, idle words so that it always gets
+       through, an xoff level derived from the round trip, and whole-burst
+       drop (counted) when a start word finds fewer than 8 free entries.
+     - ``workload`` (xoff honoured, no loss) and ``xoff`` (host ignores xoff:
+       whole bursts dropped and counted, no corrupted result)
+   * - R2
+     - A 2-word commit moves the write pointer from 0 to 2, Gray 000 to 011.
+       The reader can sample 010 (3), read an uncommitted entry and then see
+       255 words and replay old requests.
+     - high
+     - The Gray pointer that crosses steps one entry per write clock toward
+       the committed pointer. An assertion in ``cdc_fifo`` checks that it
+       changes at most one bit per write clock.
+     - ``bursts`` (every length 1 to 8 back to back, mixed with bad-CRC
+       bursts); the assertion holds in every run
+   * - R3
+     - A response lost in a bad burst or flushed by a reset leaves its tag
+       awaiting and its sequence never ready. The head stops for good.
+     - high
+     - Age per awaiting tag on a programmable tick, timeout result on expiry,
+       and a quarantine before the tag is reused.
+     - ``tags`` (lost and corrupted responses) and ``rx_reset`` (rx_dn
+       reset in mid-traffic)
+   * - R4
+     - After a core reset an old response for tag 12 matches the new owner of
+       tag 12, or an old engine result for sequence 25 marks a sequence that
+       is now a forward.
+     - high
+     - engine_if takes a result only for a local sequence not yet written.
+       After a core reset nothing is taken for the drain time held in
+       ahb_regs, and the matcher and engine_if drop everything meanwhile.
+     - ``core_reset``
+   * - R5
+     - The core resets while the upstream FIFO holds 45 words and rx_up does
+       not; the core sees 45 words for a few cycles and replays them. In the
+       mirror case the core sees 211 words.
+     - high
+     - Reset handshake on both sides of every crossing FIFO.
+     - ``core_reset``, ``rx_reset``, ``tx_hclk``: each domain's
+       reset alone in mid-traffic, with an access in the first cycle after it
+       ends
+   * - R6
+     - The kit's macro Liberty gives 8.4 mW a macro on its clock pins, and
+       sign-off adds the stated 2.5 mW on top: 457 mW of macros against 105.
+     - high
+     - A run-time copy of the macro Liberty without internal power, outside
+       the repository; power and IR figures marked as estimates.
+     - sign-off power and ir checks (macro power 105 mW)
+   * - R7
+     - A throughput figure counted on the host link cannot show the merge's
+       rate, because the link carries at most 8 results in 10 words and the
+       host transmit FIFO fills in about 600 core cycles.
+     - high
+     - MERGE_RESULTS and MERGE_OPEN_CYCLES counters with snapshots, read over
+       AHB by the workload, which prints ``FIGURE merge_gbps``.
+     - ``workload``, sign-off goal ``bench_merge_gbps`` of at least 394
+   * - R8
+     - With one free tag in each bank, a lone forward takes bank 0, the merge
+       frees a bank-1 tag, and a word with two forwards is admitted with both
+       free tags in bank 1.
+     - medium
+     - Reservation per bank; a lone forward takes from the bank with more
+       free tags.
+     - ``tags`` (exhaustion with uneven banks); pipeline protocol model
+   * - R9
+     - Gray bits bounded at one destination period: core to tx at 649.7 ps
+       exceeds the 640 ps source period, so bits of successive values can
+       arrive out of order.
+     - medium
+     - Gray pointer bits bounded at 580 ps; one destination period only for
+       single bits.
+     - constraints (``set_max_delay`` on every ``gray_first_stage``) and the
+       sign-off timing run
+   * - R10
+     - A counter read from hclk into a domain in reset or with no clock waits
+       for ever and hangs the bus.
+     - medium
+     - ERROR response when the domain is in reset or after 64 hclk cycles
+       without acknowledge.
+     - ``tx_hclk`` (rx_dn counter read with rx_dn held in reset and
+       with rx_dn_clk stopped)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A forwarded request held in the downstream transmit FIFO by xoff
+       outlives its tag. The tag times out, serves its quarantine and is
+       reused while the old request is still queued; the old request's answer
+       is then taken as the new owner's.
+     - high
+     - A timed-out tag's quarantine starts only once its request has left
+       the downstream transmit FIFO, and must exceed the next device's
+       longest response time.
+     - ``tags`` (downstream link blocked for more than two timeout periods
+       while new forwards queue); messages protocol model
+   * - S2
+     - A timed-out tag returns to the pool after its quarantine while the
+       merge, blocked at an earlier sequence, has not read the timeout
+       result; the tag's next owner overwrites it.
+     - high
+     - The tag returns only when the merge has read its timeout result, its
+       request has left the FIFO and the quarantine has passed.
+     - ``tags``; pipeline protocol model
+   * - S3
+     - After a one-sided FIFO reset, the held pointer is cleared as the
+       in-reset flag drops. Flag and pointer pass separate synchronizers and
+       can resolve a cycle apart, so the other side sees old pointer bits and
+       replays stale words. Zero-delay simulation cannot show it.
+     - high
+     - The held pointer is cleared after the acknowledge, while the other
+       side still forces its copy to zero, and the flag drops at least 6
+       cycles later.
+     - ``rx_reset`` and ``core_reset``; a cdc_fifo assertion that the
+       forced copy is zero whenever the flag is seen
+   * - S4
+     - xoff sent by the host has no action in the plan, so results keep
+       flowing into a full host buffer and are lost.
+     - high
+     - xoff received on the upstream link pauses the host transmit framer at
+       its next burst boundary; idle words continue.
+     - ``xoff`` (host pauses results, none lost)
+   * - S5
+     - In a scan capture cycle (scan_en low, one test clock on all five
+       ports) a Gray pointer flop feeding a synchronizer is hold-checked in
+       neither mode, because func has false hold paths on every crossing and
+       shift holds scan_en high.
+     - medium
+     - A capture mode: test clock on all five ports, scan_en at 0, and none of
+       the functional hold exceptions, timed and repaired at every corner.
+     - not built yet: the capture mode constraints are planned with the clock
+       trees
