@@ -146,8 +146,11 @@ Second review
      - The held pointer is cleared after the acknowledge, while the other
        side still forces its copy to zero, and the flag drops at least 6
        cycles later.
-     - ``rx_reset`` and ``core_reset``; a cdc_fifo assertion that the
-       forced copy is zero whenever the flag is seen
+     - cdc_fifo assertions that a side's crossing pointer has been zero for
+       three cycles before its flag falls, checked in every run; they fail in
+       ``rx_reset`` and ``core_reset`` on the planted fault
+       ``tests/faults/cdc_clear_at_flag_drop.patch`` (pointer cleared as the
+       flag falls)
    * - S4
      - xoff sent by the host has no action in the plan, so results keep
        flowing into a full host buffer and are lost.

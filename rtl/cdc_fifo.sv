@@ -312,4 +312,15 @@ module cdc_fifo
     @(posedge read_clk) read_accept |-> read_count != 8'd0
   );
 
+  // A side leaving reset drops its flag only after its crossing pointer has been zero
+  // for three of its cycles, so that the zero is through the other side's synchronizer
+  // even when the flag and pointer bits resolve a cycle apart.
+  write_flag_after_zero : assert property (
+    @(posedge write_clk) $fell(write_flag) |-> ($past(write_gray, 1) == '0) && ($past(write_gray, 2) == '0) && ($past(write_gray, 3) == '0)
+  );
+
+  read_flag_after_zero : assert property (
+    @(posedge read_clk) $fell(read_flag) |-> ($past(read_gray, 1) == '0) && ($past(read_gray, 2) == '0) && ($past(read_gray, 3) == '0)
+  );
+
 endmodule
