@@ -136,7 +136,8 @@ Second review
      - high
      - The tag returns only when the merge has read its timeout result, its
        request has left the FIFO and the quarantine has passed.
-     - ``tags``; pipeline protocol model
+     - ``tags``; messages protocol model (planted fault
+       ``BUG_RETURN_BEFORE_READ``)
    * - S3
      - After a one-sided FIFO reset, the held pointer is cleared as the
        in-reset flag drops. Flag and pointer pass separate synchronizers and
