@@ -103,7 +103,8 @@
       "+test=tx_hclk",
       "+test=tags",
       "+test=engine",
-      "+test=range_ahb"
+      "+test=range_ahb",
+      "+test=table"
     ]
   },
   "spec": "doc/interface.rst",

@@ -150,6 +150,8 @@ package lar_ref_pkg;
 
     bit         done;
     bit         lost;
+    bit         flushed;      // dropped from the downstream transmit FIFO by a tx reset
+    longint     result_cycle;
   endclass
 
   // BURST
@@ -557,6 +559,7 @@ package lar_ref_pkg;
       lar_request previous;
       bit [3:0] kinds;
       if (r.state == REQ_REFUSED) bench_fail($sformatf("request %0d of a bad or dropped burst was forwarded", r.id));
+      if (r.flushed) bench_fail($sformatf("request %0d was sent to the next device after a tx reset flushed it", r.id));
       if (is_stale(r, now)) bench_fail($sformatf("request %0d from before the core reset was forwarded", r.id));
       if (r.state == REQ_OLD || (r.state == REQ_TAKEN && r.epoch != epoch)) return;
       if (r.seen_forward || r.seen_local) bench_fail($sformatf("request %0d forwarded twice or also sent to the engine", r.id));
@@ -678,6 +681,11 @@ package lar_ref_pkg;
         return 0;
       end
 
+      if (r.flushed) begin
+        why = "result other than a timeout for a request flushed from the downstream transmit FIFO";
+        return 0;
+      end
+
       if (r.seen_local) begin
         source = 5;
         if (!r.engine_taken) why = "local result before the engine answered";
@@ -748,6 +756,7 @@ package lar_ref_pkg;
 
     function void take_result(lar_request r, word_t data, int source, longint now);
       r.done = 1;
+      r.result_cycle = now;
       if (source == 4) begin
         r.kind = KIND_FORWARD;
         timeouts_seen++;
@@ -759,6 +768,28 @@ package lar_ref_pkg;
       results_seen++;
       count_result(r, source);
       check_pair(r, now);
+    endfunction
+
+    // A tx reset with the host link held: every result still expected was in
+    // the host transmit FIFO and is lost.
+    function void lose_expected();
+      while (expect_q.size() > 0) retire_lost(expect_q.pop_front());
+    endfunction
+
+    // A tx reset with the downstream link held: forwards not yet sent are lost
+    // from the downstream transmit FIFO and can only end as timeouts.
+    function int flush_forwards(longint now);
+      int flushed;
+      bit [3:0] kinds;
+      flushed = 0;
+      foreach (expect_q[i]) begin
+        kinds = allowed_kinds(expect_q[i], now);
+        if (kinds == 4'(1 << KIND_FORWARD) && !expect_q[i].seen_forward) begin
+          expect_q[i].flushed = 1;
+          flushed++;
+        end
+      end
+      return flushed;
     endfunction
 
     function void host_result(word_t data, longint now);

@@ -195,6 +195,7 @@ module lar_router_tb;
   int rx_dn_high_edges = 0, rx_dn_low_edges = 0;
   int tx_high_edges = 0, tx_low_edges = 0;
   bit core_running = 0, tx_running = 0;
+  bit core_reset_acted = 0, tx_reset_acted = 0;  // outputs are judged only once reset has acted
   longint core_reset_cycle = -1000000;   // cycle at which the last core reset took effect
   longint core_release_edge3 = -1000000; // cycle of edge 3 after it
 
@@ -471,6 +472,8 @@ module lar_router_tb;
   bit host_counting = 0;         // rx_up counters count from the last reset
   int host_start_edge = 0;       // hold every word until it lands on this edge after the reset
   int host_gap_pct = 0;
+  int host_start_gap = 0;        // idle words before every start word
+  int host_idle_count = 0;
   int host_word_index = 0;
   bit router_xoff_up = 0;        // last xoff seen on up_tx
   bit router_xoff_up_seen = 0;
@@ -493,11 +496,13 @@ module lar_router_tb;
       host_start_edge = 0;
       host_first_edge_hit = 1;
       w = host_q.pop_front();
-    end else if (host_start_edge == 0 && host_q.size() > 0 && !(host_q[0].start && (host_pause || (host_honour_xoff && router_xoff_up) || $urandom_range(99) < host_gap_pct))) begin
+    end else if (host_start_edge == 0 && host_q.size() > 0 && !(host_q[0].start && (host_pause || (host_honour_xoff && router_xoff_up)
+                 || $urandom_range(99) < host_gap_pct || host_idle_count < host_start_gap))) begin
       w = host_q.pop_front();
     end else begin
       w = link_word(1, control_word(CTRL_IDLE, 0, 0));
     end
+    host_idle_count = (w.ctrl && w.data[1:0] == CTRL_IDLE) ? host_idle_count + 1 : 0;
     if (w.valid && w.ctrl) w.data[CTRL_XOFF_BIT] = host_xoff;
     up_rx_valid <= w.valid;
     up_rx_ctrl <= w.ctrl;
@@ -518,6 +523,9 @@ module lar_router_tb;
   int mix_reject = 15;
   int mix_empty = 3;
   bit host_tag_from_id = 0;
+  bit host_single_slot = 0;      // slot 1 of every word empty
+  int host_pair_local = -1;      // slot of the local request in local and forward pairs
+  bit [23:0] dbid_queue [$];     // database IDs for the next requests, ahead of the mix
 
   function automatic bit [23:0] pick_dbid(int kind);
     case (kind)
@@ -545,10 +553,12 @@ module lar_router_tb;
     return slot;
   endfunction
 
-  // Flaws: 0 good, 1 bad CRC, 2 ninth data word, 3 cut by a start word.
+  // Flaws: 0 good, 1 bad CRC, 2 ninth data word, 3 cut by a start word, 4 good
+  // with an idle or reserved control word inside, 5 ninth data word and then a
+  // start word.
   function automatic lar_burst build_burst(int words, bit may_drop, bit local_first, int flaw, output word_t data[$]);
     lar_burst b;
-    b = model.new_burst(flaw == 0, may_drop);
+    b = model.new_burst(flaw == 0 || flaw == 4, may_drop);
     data.delete();
     for (int w = 0; w < words; w++) begin
       word_t word;
@@ -559,11 +569,14 @@ module lar_router_tb;
         slot_t bits;
         empty = $urandom_range(99) < mix_empty;
         kind = pick_kind();
+        if (host_pair_local >= 0) kind = (s == host_pair_local) ? 0 : 1;
+        if (host_single_slot) empty = s == 1;
         if (local_first && w == 0 && s == 0) begin
           empty = 0;
           kind = 0;
         end
         bits = random_slot(kind);
+        if (!empty && dbid_queue.size() > 0) bits[111:88] = dbid_queue.pop_front();
         if (empty) begin
           bits[127:120] = OPCODE_IDLE;
           slots[s] = null;
@@ -590,15 +603,20 @@ module lar_router_tb;
     word_t data[$];
     link_word_t w;
     bit [23:0] crc;
+    int idle_position;
     b = build_burst(words, may_drop, local_first, flaw, data);
+    idle_position = $urandom_range(words - 1);
     host_q.push_back(link_word(1, control_word(CTRL_START, 0, 0)));
-    foreach (data[i]) host_q.push_back(link_word(0, data[i]));
-    if (flaw == 2) begin
+    foreach (data[i]) begin
+      if (flaw == 4 && i == idle_position) host_q.push_back(link_word(1, control_word($urandom_range(1) ? CTRL_IDLE : 2'd3, 0, 0)));
+      host_q.push_back(link_word(0, data[i]));
+    end
+    if (flaw == 2 || flaw == 5) begin
       host_q.push_back(link_word(0, {$urandom(), $urandom(), 192'd0}));
       data.push_back(host_q[host_q.size() - 1].data);
     end
     crc = crc24(data);
-    if (flaw == 3) begin
+    if (flaw == 3 || flaw == 5) begin
       w = link_word(1, control_word(CTRL_START, 0, 0));
       w.tally_name = "UP_RX_BAD";
       w.tally_low = 1;
@@ -610,7 +628,7 @@ module lar_router_tb;
     end
     w = link_word(1, control_word(CTRL_END, 0, flaw == 1 ? crc ^ 24'h000100 : crc));
     w.burst = b.index;
-    if (flaw != 0) begin
+    if (flaw != 0 && flaw != 4) begin
       w.tally_name = "UP_RX_BAD";
       w.tally_low = 1;
       w.tally_high = 1;
@@ -711,6 +729,7 @@ module lar_router_tb;
 
   always @(posedge tx_clk) begin
     tx_edges <= tx_edges + 1;
+    if (!tx_rst_n && tx_low_edges >= 2) tx_reset_acted <= 1;
     if (!tx_rst_n) begin
       tx_low_edges <= tx_low_edges + 1;
       tx_high_edges <= 0;
@@ -722,7 +741,7 @@ module lar_router_tb;
 
   always @(posedge tx_clk) begin
     bit taken;
-    taken = up_tx_valid === 1'b1 && up_tx_ready === 1'b1;
+    taken = tx_reset_acted && up_tx_valid === 1'b1 && up_tx_ready === 1'b1;
 
     if (tx_running) begin
       if ($isunknown(up_tx_valid)) bench_fail("up_tx_valid unknown out of reset");
@@ -851,7 +870,7 @@ module lar_router_tb;
 
   always @(posedge tx_clk) begin
     bit taken;
-    taken = dn_tx_valid === 1'b1 && dn_tx_ready === 1'b1;
+    taken = tx_reset_acted && dn_tx_valid === 1'b1 && dn_tx_ready === 1'b1;
 
     if (tx_running) begin
       if ($isunknown(dn_tx_valid)) bench_fail("dn_tx_valid unknown out of reset");
@@ -1138,7 +1157,9 @@ module lar_router_tb;
       if (se_rsp_ready !== 1'b0 || se_req_valid !== 1'b0) bench_fail($sformatf("se_req_valid %b, se_rsp_ready %b while the core is in reset", se_req_valid, se_rsp_ready));
     end
 
-    if (se_req_valid === 1'b1 && se_req_ready === 1'b1) begin
+    if (!core_rst_n && core_low_edges >= 2) core_reset_acted <= 1;
+
+    if (core_reset_acted && se_req_valid === 1'b1 && se_req_ready === 1'b1) begin
       engine_item_t item;
       if ($isunknown({se_req_seq, se_req_data})) bench_fail("unknown bits on se_req");
       model.engine_request(se_req_seq, se_req_data, core_cycle);
@@ -1151,7 +1172,7 @@ module lar_router_tb;
       se_req_count++;
     end
 
-    if (se_rsp_valid && se_rsp_ready === 1'b1) begin
+    if (core_reset_acted && se_rsp_valid && se_rsp_ready === 1'b1) begin
       bit taken;
       taken = model.engine_result(se_rsp_seq, se_rsp_data, core_cycle);
       se_rsp_count++;
@@ -1394,7 +1415,7 @@ module lar_router_tb;
     results = longint'(results_b) - longint'(results_a);
     cycles = longint'(open_b) - longint'(open_a);
     if (results <= 0 || cycles <= 0) bench_fail($sformatf("merge counters did not move: %0d results in %0d open cycles", results, cycles));
-    if (results > cycles + 5) bench_fail($sformatf("%0d results written in %0d open cycles", results, cycles));
+    if (results > cycles + 5 || results + 5 < cycles) bench_fail($sformatf("%0d results written in %0d open cycles, not one in each", results, cycles));
     if (cycles > cycle_b - cycle_a + 64) bench_fail($sformatf("%0d open cycles in a window of %0d cycles", cycles, cycle_b - cycle_a));
     if (!router_xoff_up_seen) bench_fail("the router never sent xoff to the host under sustained traffic");
 
@@ -1406,8 +1427,26 @@ module lar_router_tb;
     $display("host link occupancy %0.1f %% of tx cycles carry a result", occupancy);
     $display("engine interface rate %0.3f requests per core cycle (%0.1f Gb/s)", engine_rate, engine_rate * 256.0 / core_period_ns);
 
+    // One request per word: requests now arrive no faster than the host link
+    // returns results, so the link stays busy only if every word is taken in time.
     host_background = 0;
     settle("workload", 20000);
+    host_single_slot = 1;
+    mix_empty = 0;
+    host_background_min = 8;
+    host_background = 1;
+    fork host_background_run(); join_none
+    wait_core(400);
+    up_words_a = up_data_words;
+    tx_edges_a = tx_edges;
+    wait_core(1500);
+    occupancy = 100.0 * (up_data_words - up_words_a) / (tx_edges - tx_edges_a);
+    $display("host link occupancy %0.1f %% with one request per word", occupancy);
+    if (occupancy < 70.0) bench_fail($sformatf("host link carries results in %0.1f %% of tx cycles with one request per word at line rate", occupancy));
+    host_single_slot = 0;
+
+    host_background = 0;
+    settle("workload with one request per word", 20000);
     check_counters();
     pass();
   endtask
@@ -1434,6 +1473,8 @@ module lar_router_tb;
         end
         4: host_stray(0);
         5: host_stray(1);
+        6: host_burst($urandom_range(8, 1), 0, 0, 4);
+        7: host_burst(8, 0, 0, 5);
         default: host_burst($urandom_range(8, 1));
       endcase
     end
@@ -1529,6 +1570,15 @@ module lar_router_tb;
     fork host_background_run(); join_none
     wait_core(1200 + $urandom_range(400));
 
+    // An even number of snapshots leaves the snapshot request at its reset
+    // level, so that only the reset itself can clear the values.
+    repeat (2) begin
+      reg_write(REG_PERF_SNAPSHOT, 1);
+      wait_core(100);
+    end
+    reg_read(REG_MERGE_RESULTS_SNAP, value);
+    if (value == 0) bench_fail("bench: MERGE_RESULTS_SNAP is zero before the core reset");
+
     // quiet host for a few cycles, then reset with answers outstanding
     host_background = 0;
     host_pause = 1;
@@ -1561,6 +1611,8 @@ module lar_router_tb;
     if (device_pending.size() != 0) bench_fail("bench: responses from before the reset outlast the drain time");
     counter_expect("ENGINE_DROPPED", model.tally_lo["ENGINE_DROPPED"], model.tally_hi["ENGINE_DROPPED"]);
     counter_expect("REQUESTS", 0, 0);
+    reg_expect(REG_MERGE_RESULTS_SNAP, 0, "MERGE_RESULTS_SNAP after the core reset");
+    reg_expect(REG_MERGE_OPEN_SNAP, 0, "MERGE_OPEN_SNAP after the core reset");
 
     host_pause = 0;
     host_background_may_drop = 0;
@@ -1651,8 +1703,21 @@ module lar_router_tb;
   endtask
 
   // TX AND HCLK RESETS, COUNTER READS OF A DEAD DOMAIN
+  task automatic tx_reset_pulse();
+    @(posedge tx_clk);
+    tx_rst_n <= 0;
+    repeat (4) @(posedge tx_clk);
+    model.tx_reset(0);
+    repeat (10) @(posedge tx_clk);
+    tx_rst_n <= 1;
+    repeat (30) @(posedge tx_clk);
+  endtask
+
   task automatic run_tx_hclk();
     bit [31:0] value;
+    int flushed;
+    int timeouts_before;
+    int accepted_before;
     start_run();
     set_timeout(5, 40);
     program_standard_table();
@@ -1674,6 +1739,41 @@ module lar_router_tb;
     wait_core(1000);
     host_background = 0;
     settle("after the tx reset", 20000);
+    check_counters();
+
+    // results held in the host transmit FIFO are lost at a tx reset
+    reg_read(counter_address("MERGE_RESULTS"), value);
+    accepted_before = model.accepted;
+    host_ready_block = 1;
+    host_traffic(6, 2, 6);
+    wait (host_q.size() == 0);
+    wait_core(600);
+    counter_expect("MERGE_RESULTS", value + model.accepted - accepted_before, value + model.accepted - accepted_before);
+    tx_reset_pulse();
+    model.lose_expected();
+    host_ready_block = 0;
+    host_traffic(6, 2, 6);
+    settle("after the tx reset with the host link held", 20000);
+    check_counters();
+
+    // forwards held in the downstream transmit FIFO are lost at a tx reset
+    timeouts_before = model.timeouts_seen;
+    mix_local = 0;
+    mix_forward = 100;
+    mix_reject = 0;
+    device_ready_block = 1;
+    host_traffic(3, 2, 4);
+    wait (host_q.size() == 0);
+    wait_core(40);
+    flushed = model.flush_forwards(core_cycle);
+    if (flushed < 6) bench_fail($sformatf("bench: only %0d forwards held at the tx reset", flushed));
+    tx_reset_pulse();
+    device_ready_block = 0;
+    wait_quiet("forwards flushed by a tx reset", 20000);
+    if (model.timeouts_seen < timeouts_before + flushed) bench_fail($sformatf("%0d of %0d flushed forwards ended as timeouts", model.timeouts_seen - timeouts_before, flushed));
+    mix_local = 45;
+    mix_forward = 35;
+    mix_reject = 15;
     check_counters();
 
     // hclk reset in mid-traffic, access at edge 3
@@ -1758,6 +1858,83 @@ module lar_router_tb;
     return 1;
   endfunction
 
+  // One forward that is never answered. Its timeout result is made between
+  // TIMEOUT - 1 and TIMEOUT tick periods after it was classified.
+  localparam int TIMEOUT_LATENCY = 64;   // arrival to classification plus result to the host
+
+  task automatic timeout_probe(int ticks, int period);
+    lar_request r;
+    longint elapsed;
+    int waited;
+    set_timeout(0, period);
+    set_timeout(ticks, period);
+    wait_core(4);
+    host_single_slot = 1;
+    mix_local = 0;
+    mix_forward = 100;
+    mix_reject = 0;
+    mix_empty = 0;
+    host_burst(1);
+    r = model.requests[model.requests.size() - 1];
+    host_single_slot = 0;
+    waited = 0;
+    while (!r.done) begin
+      wait_core(8);
+      waited += 8;
+      if (waited > ticks * period + 1000) bench_fail($sformatf("no timeout result with TIMEOUT %0d and TICK_PERIOD %0d", ticks, period));
+    end
+    elapsed = r.result_cycle - r.arrival;
+    $display("timeout after %0d core cycles with TIMEOUT %0d and TICK_PERIOD %0d", elapsed, ticks, period);
+    if (r.response_data.size() != 0 || elapsed <= longint'(ticks - 1) * period || elapsed > longint'(ticks) * period + TIMEOUT_LATENCY)
+      bench_fail($sformatf("timeout result %0d core cycles after the request with TIMEOUT %0d and TICK_PERIOD %0d", elapsed, ticks, period));
+  endtask
+
+  task automatic device_unknown_flood(int count);
+    while (count > 0) begin
+      word_t data[$];
+      int ids[$];
+      link_word_t w;
+      for (int i = 0; i < BURST_MAX && count > 0; i++, count--) begin
+        data.push_back(device_response(-1, 8'($urandom())));
+        ids.push_back(-1);
+      end
+      device_q.push_back(link_word(1, control_word(CTRL_START, 0, 0)));
+      foreach (data[i]) device_q.push_back(link_word(0, data[i]));
+      w = link_word(1, control_word(CTRL_END, 0, crc24(data)));
+      w.responses = device_burst_data.size() + 1;
+      device_burst_data.push_back(data);
+      device_burst_ids.push_back(ids);
+      device_q.push_back(w);
+    end
+  endtask
+
+  // With every answer held and the timeout off, each of the 256 tags goes out
+  // once and no request gets a 257th.
+  task automatic tag_capacity_check();
+    longint start_forwards;
+    int waited;
+    set_timeout(0, tick_period);
+    wait_core(400);
+    device_hold_all = 1;
+    mix_local = 0;
+    mix_forward = 100;
+    mix_reject = 0;
+    mix_empty = 0;
+    start_forwards = dn_forwards_seen;
+    host_traffic(TAGS / 16, 8, 8);
+    waited = 0;
+    while (dn_forwards_seen - start_forwards < TAGS) begin
+      wait_core(16);
+      waited += 16;
+      if (waited > 4000) bench_fail($sformatf("only %0d of %0d tags in use with every answer held", dn_forwards_seen - start_forwards, TAGS));
+    end
+    host_burst(1);
+    wait_core(400);
+    if (dn_forwards_seen - start_forwards != TAGS) bench_fail($sformatf("%0d forwards with every answer held and %0d tags", dn_forwards_seen - start_forwards, TAGS));
+    device_hold_all = 0;
+    settle("all tags in use", 20000);
+  endtask
+
   task automatic run_tags();
     int timed_out[$];
     start_run();
@@ -1790,6 +1967,25 @@ module lar_router_tb;
     end
     foreach (timed_out[i]) device_send_unknown(model.requests[timed_out[i]].router_tag, timed_out[i]);
     wait_quiet("late answers", 4000);
+    check_counters();
+
+    // timeout times, with periods whose low bits differ
+    device_hold_all = 1;
+    timeout_probe(15, 13);
+    timeout_probe(15, 25);
+    timeout_probe(4, 100);
+    timeout_probe(15, 1);
+    device_pending.delete();
+    device_hold_all = 0;
+    set_timeout(5, 40);
+    mix_local = 20;
+    mix_forward = 70;
+    mix_reject = 10;
+    mix_empty = 3;
+
+    // enough unknown responses to carry into the counter's second byte
+    device_unknown_flood(300);
+    wait_quiet("unknown responses", 4000);
     check_counters();
 
     // answers near the timeout
@@ -1834,6 +2030,9 @@ module lar_router_tb;
     host_background = 0;
     settle("blocked downstream link", 20000);
     wait_core(300);
+    check_counters();
+
+    tag_capacity_check();
     check_counters();
     pass();
   endtask
@@ -1903,6 +2102,129 @@ module lar_router_tb;
     host_background = 0;
     settle("engine faults", 20000);
     check_counters();
+
+    // A fixed engine delay and spaced words make each local request wait at
+    // the head of the window for its own result while responses arrive. Every
+    // sequence number takes a local request once.
+    engine_ready_low_pct = 0;
+    engine_delay_min = 100;
+    engine_delay_max = 100;
+    device_delay_min = 4;
+    device_delay_max = 12;
+    device_in_order = 0;
+    mix_empty = 0;
+    host_start_gap = 5;
+    for (int slot = 0; slot < 2; slot++) begin
+      host_pair_local = slot;
+      host_traffic(WINDOW / 2, 1, 1);
+    end
+    host_pair_local = -1;
+    host_start_gap = 0;
+    settle("engine at the head of the window", 20000);
+    check_counters();
+    pass();
+  endtask
+
+  // Load works below RANGE_ENTRIES and fails at and above it.
+  task automatic range_entries(output int entries);
+    entries = -1;
+    for (int i = 0; i < 128; i++) begin
+      reg_write(REG_RANGE_INDEX, i);
+      ahb_transfer(1, REG_RANGE_LOAD, 1, 3'd2);
+      if (ahb_last_error && entries < 0) entries = i;
+      if (!ahb_last_error && entries >= 0) bench_fail($sformatf("RANGE_LOAD of entry %0d works above the first failing entry %0d", i, entries));
+    end
+    if (entries < 16 || entries > 80) bench_fail($sformatf("RANGE_LOAD shows %0d range entries", entries));
+    $display("range table has %0d entries", entries);
+  endtask
+
+  // RANGE TABLE SWEEP
+  // Entry e owns 0x20000 IDs from e * 0x20000. Its low bound sits a few
+  // thousand IDs in, and every fifth entry is narrow, with both bounds in one
+  // upper half, so that the half compares meet every case.
+  bit [23:0] sweep_low [128];
+  bit [23:0] sweep_high [128];
+  bit [1:0]  sweep_action [128];
+  bit        sweep_valid [128];
+
+  task automatic sweep_entry(int entry, bit [1:0] action, bit valid, bit overlap);
+    bit [23:0] base;
+    base = 24'(entry) << 17;
+    sweep_low[entry] = base + 24'h002000 + 24'($urandom_range(12'h7FE, 1));
+    if (entry % 5 == 4) sweep_high[entry] = sweep_low[entry] + 24'($urandom_range(12'hFFE - sweep_low[entry][11:0], 1));
+    else sweep_high[entry] = base + 24'h01C000 + 24'($urandom_range(12'hFFE, 1));
+    if (overlap) sweep_high[entry] = base + 24'h024000;
+    sweep_action[entry] = action;
+    sweep_valid[entry] = valid;
+    range_write(7'(entry), sweep_low[entry], sweep_high[entry], action, valid);
+  endtask
+
+  // IDs at, inside and outside both bounds, and IDs that share a bound's
+  // upper half.
+  task automatic sweep_ids(int entry, bit all);
+    bit [23:0] low, high;
+    low = sweep_low[entry];
+    high = sweep_high[entry];
+    dbid_queue.push_back(low);
+    dbid_queue.push_back(high);
+    if (!all) return;
+    dbid_queue.push_back(low - 24'd1);
+    dbid_queue.push_back(low + 24'd1);
+    dbid_queue.push_back(high - 24'd1);
+    dbid_queue.push_back(high + 24'd1);
+    dbid_queue.push_back({low[23:12], 12'h000});
+    dbid_queue.push_back({low[23:12], 12'hFFF});
+    dbid_queue.push_back({high[23:12], 12'h000});
+    dbid_queue.push_back({high[23:12], 12'hFFF});
+    dbid_queue.push_back({low[23:12] + 12'd1, 12'h000});
+    dbid_queue.push_back({high[23:12] - 12'd1, 12'hFFF});
+    dbid_queue.push_back(24'($urandom_range(high, low)));
+  endtask
+
+  task automatic sweep_traffic(string what);
+    dbid_queue.shuffle();
+    mix_empty = 0;
+    wait_core(16);
+    while (dbid_queue.size() > 0) begin
+      while (host_q.size() > 24) @(posedge rx_up_clk);
+      host_burst(dbid_queue.size() >= 2 * BURST_MAX ? BURST_MAX : (dbid_queue.size() + 1) / 2);
+    end
+    wait_quiet(what, 20000);
+  endtask
+
+  task automatic sweep_read_back(int entries);
+    for (int e = 0; e < entries; e++) begin
+      reg_write(REG_RANGE_INDEX, e);
+      reg_write(REG_RANGE_LOAD, 1);
+      reg_expect(REG_RANGE_LOW, sweep_low[e], $sformatf("RANGE_LOW of entry %0d", e));
+      reg_expect(REG_RANGE_HIGH, sweep_high[e], $sformatf("RANGE_HIGH of entry %0d", e));
+      reg_expect(REG_RANGE_ACTION, {27'd0, sweep_valid[e], 2'd0, sweep_action[e]}, $sformatf("RANGE_ACTION of entry %0d", e));
+    end
+  endtask
+
+  task automatic run_table();
+    int entries;
+    start_run();
+    range_entries(entries);
+    device_in_order = 0;
+
+    // disjoint entries, local and forward alternating, every bound tried
+    for (int e = 0; e < entries; e++) sweep_entry(e, 2'(e % 2), 1, 0);
+    for (int e = 0; e < entries; e++) sweep_ids(e, 1);
+    sweep_traffic("disjoint entries");
+
+    // each even entry reaches over the low bound of the next, actions swapped
+    for (int e = 0; e < entries; e++) sweep_entry(e, 2'((e + 1) % 2), 1, e % 2 == 0 && e + 1 < entries);
+    for (int e = 0; e < entries; e++) sweep_ids(e, 0);
+    sweep_traffic("overlapping entries");
+
+    // reject actions, every third entry not valid
+    for (int e = 0; e < entries; e++) sweep_entry(e, 2'(2 + e % 2), e % 3 != 0, 0);
+    for (int e = 0; e < entries; e++) sweep_ids(e, 0);
+    sweep_traffic("reject and invalid entries");
+    sweep_read_back(entries);
+
+    check_counters();
     pass();
   endtask
 
@@ -1947,16 +2269,7 @@ module lar_router_tb;
     reg_expect(REG_PERF_SNAPSHOT, 0, "PERF_SNAPSHOT read");
     model.timeout_settings(15, 256);
 
-    // entry count: load works below RANGE_ENTRIES and fails at and above it
-    entries = -1;
-    for (int i = 0; i < 128; i++) begin
-      reg_write(REG_RANGE_INDEX, i);
-      ahb_transfer(1, REG_RANGE_LOAD, 1, 3'd2);
-      if (ahb_last_error && entries < 0) entries = i;
-      if (!ahb_last_error && entries >= 0) bench_fail($sformatf("RANGE_LOAD of entry %0d works above the first failing entry %0d", i, entries));
-    end
-    if (entries < 16 || entries > 80) bench_fail($sformatf("RANGE_LOAD shows %0d range entries", entries));
-    $display("range table has %0d entries", entries);
+    range_entries(entries);
 
     // ERROR cases, each leaving the registers unchanged
     range_stage(7'(entries), 24'h00ABCD, 24'hFFFFFF, ACTION_REJECT, 1);
@@ -2045,6 +2358,7 @@ module lar_router_tb;
   //   tags         tag faults, timeouts, uneven banks, blocked link (R3, R8)
   //   engine       window exhaustion and engine faults (R4)
   //   range_ahb    range table commits in use, AHB errors and registers
+  //   table        every range entry, its bounds, actions and read-back
   // One process per run keeps each generated coroutine small.
   bit run_known = 0;
 
@@ -2053,7 +2367,7 @@ module lar_router_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
-    run_known = test_name inside {"workload", "bursts", "xoff", "core_reset", "rx_reset", "tx_hclk", "tags", "engine", "range_ahb"};
+    run_known = test_name inside {"workload", "bursts", "xoff", "core_reset", "rx_reset", "tx_hclk", "tags", "engine", "range_ahb", "table"};
     if (!run_known) bench_fail($sformatf("unknown test %s", test_name));
   end
 
@@ -2066,5 +2380,6 @@ module lar_router_tb;
   initial begin #1; if (test_name == "tags") run_tags(); end
   initial begin #1; if (test_name == "engine") run_engine(); end
   initial begin #1; if (test_name == "range_ahb") run_range_ahb(); end
+  initial begin #1; if (test_name == "table") run_table(); end
 
 endmodule
