@@ -50,3 +50,17 @@ export SKIP_REPORT_METRICS = 1
 # CLOCK TREE AND REPAIR
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# CLOCK TREE
+# LVT buffers only. The SRAM clock pins are held out of the tree builder and hung on the register tree after it.
+export CTS_ARGS = -max_skew 40 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export PRE_CTS_TCL = $(PROJECT)/flow/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The flow unsets SDC_FILE before the tree, and the hook reads the constraints again behind it.
+export FUNC_SDC_FILE = $(PROJECT)/constraints/lar_router_func.sdc
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/post_global_route.tcl

@@ -12,4 +12,4 @@ save_image -resolution 0.2 \
   -display_option {Nets/* false} \
   -display_option {Misc/Instances/Pins false} \
   -display_option {Blockages/* true} \
-  $::env(FLOW_BUILD)/place.png
+  [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$::env(FLOW_BUILD)/place.png"}]

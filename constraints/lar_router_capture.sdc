@@ -1,0 +1,70 @@
+set_units -time ps -capacitance fF
+
+# CLOCKS
+# The capture cycle of a scan test runs on the same 200 MHz test clock as shift, on all five clock ports.
+create_clock -name test_clk -period 5000 [get_ports {core_clk hclk rx_up_clk rx_dn_clk tx_clk}]
+
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so their delays carry a 10% derate in place of the 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# MODE
+# Capture: every scan flop takes its functional input and every clock gate follows its enable. Paths between
+# the functional domains are timed as ordinary paths of the one test clock, with their hold checks, because a
+# Gray pointer or handshake flop that feeds a synchronizer captures in the same edge as the synchronizer.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+set_load 5 [get_ports se_* -filter "direction == output"]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival test_clk]
+
+# Scan ports get a fifth of the test period at the pins, as in shift.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$outside -max 1000 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 1000 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
+# The tester applies and strobes the functional ports with the same budget.
+set clock_ports [get_ports {core_clk hclk rx_up_clk rx_dn_clk tx_clk}]
+set reset_ports [get_ports {core_rst_n hrst_n rx_up_rst_n rx_dn_rst_n tx_rst_n}]
+set functional_inputs {}
+foreach port [all_inputs] {
+  set name [get_name $port]
+  if {![string match scan_* $name] && [lsearch -exact [lmap clock $clock_ports {get_name $clock}] $name] < 0 &&
+      [lsearch -exact [lmap reset $reset_ports {get_name $reset}] $name] < 0} {
+    lappend functional_inputs $port
+  }
+}
+set functional_outputs [get_ports {up_tx_* dn_tx_* se_* ahb_*} -filter "direction == output"]
+set_input_delay {*}$outside -max 1000 $functional_inputs
+set_input_delay {*}$outside -min 0 $functional_inputs
+set_output_delay {*}$outside -max 1000 $functional_outputs
+set_output_delay {*}$outside -min 0 $functional_outputs
+
+# RESETS
+set stages {}
+foreach register [all_registers -cells] {
+  if {[string match *reset_first_stage* [get_full_name $register]]} {
+    lappend stages $register
+  }
+}
+# A reset pin stays asynchronous in capture, so it is bounded to its synchronizer within one test period.
+set_max_delay 5000 -ignore_clock_latency -from $reset_ports -to $stages
+# The synchronizer absorbs the arrival time, so there is no hold check.
+set_false_path -hold -from $reset_ports -to $stages

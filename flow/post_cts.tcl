@@ -1,0 +1,324 @@
+source [file join [file dirname [info script]] hold_causes.tcl]
+source [file join [file dirname [info script]] clock_network.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clocks {core_clk hclk rx_up_clk rx_dn_clk tx_clk}
+set tree_buffer BUFx4_ASAP7_75t_L
+estimate_parasitics -placement
+
+# Clock arrival at a pin, midway between the early fast and the late slow edge.
+proc arrival {pin} {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  expr {($late + $early) / 2.0}
+}
+
+# Mean, earliest and latest arrival over the registers of a clock, macros left out.
+proc register_arrivals {clock} {
+  set times {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    lappend times [arrival $pin]
+  }
+  list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
+    [tcl::mathfunc::max {*}$times]
+}
+
+proc report_trees {clocks title} {
+  puts "Clock trees $title: clock, mean, earliest and latest register, earliest and latest macro arrival, skew (ps)"
+  foreach clock $clocks {
+    lassign [register_arrivals $clock] mean earliest latest
+    set times {}
+    if {[info exists ::macro_buffers]} {
+      foreach entry $::macro_buffers {
+        lassign $entry name macro_clock inst_name pins
+        if {$macro_clock eq $clock} {
+          foreach pin $pins {
+            lappend times [arrival [get_pins $inst_name/$pin]]
+          }
+        }
+      }
+    }
+    set first [tcl::mathfunc::min $earliest {*}$times]
+    set last [tcl::mathfunc::max $latest {*}$times]
+    set macro_range [expr {[llength $times] ? [format "%7.1f %7.1f" [tcl::mathfunc::min {*}$times] \
+      [tcl::mathfunc::max {*}$times]] : "      -       -"}]
+    puts [format "  %-10s %7.1f %7.1f %7.1f %s %7.1f" $clock $mean $earliest $latest $macro_range [expr {$last - $first}]]
+  }
+}
+
+report_trees $clocks "as built"
+
+# COMMON INSERTION TARGET
+# In shift one test clock drives all five ports, so every tree is brought to the latest tree's mean arrival by
+# buffers at its root. hclk is thereby balanced to core_clk as well.
+set target 0.0
+foreach clock $clocks {
+  set target [expr {max($target, [lindex [register_arrivals $clock] 0])}]
+}
+foreach clock $clocks {
+  set port [$block findBTerm $clock]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set added 0
+  set mean [lindex [register_arrivals $clock] 0]
+  set step 0.0
+  while {$target - $mean > $step / 2 && $added < 40} {
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $tree_buffer -location $location \
+      -buffer_name ${clock}_insertion -net_name ${clock}_insertion_net
+    estimate_parasitics -placement
+    set later [lindex [register_arrivals $clock] 0]
+    set step [expr {$later - $mean}]
+    set mean $later
+    incr added
+  }
+  puts "Clock trees: $added buffers at the root of $clock"
+}
+report_trees $clocks "at the common target"
+
+# MACRO CLOCK PINS
+# Each SRAM gets a buffer of its own on the register tree. Tap net and buffer size are chosen so that the
+# macro's clock pins come 20 ps ahead of the mean register, because the macro inputs need 50 ps of hold. Far
+# more would take the macros out of the 60 ps skew window, which registers fill by up to 40 ps.
+proc tree_nets {root} {
+  set found [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match clock_macro_* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found $output
+        lappend queue $output
+      }
+    }
+  }
+  return $found
+}
+
+proc net_driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return [get_ports [[lindex [$net getBTerms] 0] getName]]
+}
+
+proc distance_to_net {net x y} {
+  set best 1e30
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set best [expr {min($best, abs($ix - $x) + abs($iy - $y))}]
+  }
+  return $best
+}
+
+# Buffer sizes with their delay into two macro clock pins, relative to BUFx4. Larger ones load the tree too much.
+set ::macro_buffer_sizes {BUFx2_ASAP7_75t_L 1.6 BUFx3_ASAP7_75t_L 1.25 BUFx4_ASAP7_75t_L 1.0 BUFx6f_ASAP7_75t_L 0.8}
+
+proc macro_aims {clocks} {
+  set aims {}
+  foreach clock $clocks {
+    lassign [register_arrivals $clock] mean earliest latest
+    dict set aims $clock [expr {$mean - 20.0}]
+  }
+  return $aims
+}
+
+# Picks tap and size for every macro buffer from the delay that its present size shows, in a few rounds, and
+# then the size alone, which leaves the wires as they are.
+proc tune_macro_clocks {clocks rounds size_rounds} {
+  set block [ord::get_db_block]
+  set aims [macro_aims $clocks]
+  for {set round 0} {$round < $rounds + $size_rounds} {incr round} {
+    set taps {}
+    foreach clock $clocks {
+      set root [[$block findBTerm $clock] getNet]
+      set list {}
+      # Nets of weak tree buffers take a tap only close by, because a long wire to a macro buffer slows their
+      # own registers.
+      foreach net [tree_nets $root] {
+        if {$net eq $root || [string match ${clock}_insertion* [$net getName]]} {
+          continue
+        }
+        set driver [net_driver_pin $net]
+        set strong [regexp {BUFx(8|12f|16f)_} [get_property [get_cells -of_objects $driver] ref_name]]
+        lappend list [list $net [arrival $driver] $strong]
+
+      }
+      dict set taps $clock $list
+    }
+    set moved 0
+    foreach entry $::macro_buffers {
+      lassign $entry name clock inst_name pins
+      set buffer [$block findInst $name]
+      set input_net [[$buffer findITerm A] getNet]
+      set size [[$buffer getMaster] getName]
+      set now [arrival [get_pins $inst_name/[lindex $pins 0]]]
+      set delay [expr {$now - [arrival [net_driver_pin $input_net]]}]
+      set unit [expr {$delay / [dict get $::macro_buffer_sizes $size]}]
+      lassign [$buffer getLocation] x y
+      set aim [dict get $aims $clock]
+      set best_cost 1e30
+      foreach tap [dict get $taps $clock] {
+        lassign $tap net time strong
+        if {$round >= $rounds && $net ne $input_net} {
+          continue
+        }
+        set distance [expr {[distance_to_net $net $x $y] / 1000.0}]
+        if {($distance > 60.0 || (!$strong && $distance > 15.0)) && $net ne $input_net} {
+          continue
+        }
+        dict for {candidate factor} $::macro_buffer_sizes {
+          set cost [expr {abs($time + $unit * $factor - $aim) + 0.05 * $distance}]
+          if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $net $candidate]
+          }
+        }
+      }
+      if {$best_cost > abs($now - $aim) - 3.0} {
+        continue
+      }
+      lassign $best net candidate
+      set kept [$buffer isDoNotTouch]
+      $buffer setDoNotTouch 0
+      if {$net ne $input_net} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+        incr moved
+      }
+      if {$candidate ne $size} {
+        $buffer swapMaster [[ord::get_db] findMaster $candidate]
+        incr moved
+      }
+      $buffer setDoNotTouch $kept
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "Macro clock pins, round [expr {$round + 1}]: $moved changes"
+
+    # A macro that no tap and size can make late enough gets a second buffer in front of its own.
+    if {$round == $rounds + $size_rounds - 2} {
+      foreach entry $::macro_buffers {
+        lassign $entry name clock inst_name pins
+        if {[arrival [get_pins $inst_name/[lindex $pins 0]]] < [dict get $aims $clock] - 10.0} {
+          set buffer [$block findInst $name]
+          set kept [$buffer isDoNotTouch]
+          $buffer setDoNotTouch 0
+          set delay [insert_buffer -load_pins [get_pins $name/A] -buffer_cell BUFx2_ASAP7_75t_L \
+            -buffer_name ${name}_delay -net_name ${name}_delay_net]
+          [sta::sta_to_db_inst $delay] setDoNotTouch $kept
+          $buffer setDoNotTouch $kept
+          puts "Macro clock pins: $inst_name late by a second buffer"
+        }
+      }
+      detailed_placement
+      estimate_parasitics -placement
+    }
+  }
+  foreach entry $::macro_buffers {
+    lassign $entry name clock inst_name pins
+    set buffer [$block findInst $name]
+    set input_net [[$buffer findITerm A] getNet]
+    puts [format "  %-18s %-10s %-45s tap %-28s %6.1f %-20s pin %6.1f aim %6.1f" $name $clock $inst_name [$input_net getName] \
+      [arrival [net_driver_pin $input_net]] [[$buffer getMaster] getName] [arrival [get_pins $inst_name/[lindex $pins 0]]] [dict get $aims $clock]]
+  }
+
+  puts "Macro clock pins: clock, aim, earliest and latest arrival (ps)"
+  foreach clock $clocks {
+    set times {}
+    foreach entry $::macro_buffers {
+      lassign $entry name macro_clock inst_name pins
+      if {$macro_clock eq $clock} {
+        foreach pin $pins {
+          lappend times [arrival [get_pins $inst_name/$pin]]
+        }
+      }
+    }
+    if {[llength $times]} {
+      puts [format "  %-10s %7.1f %7.1f %7.1f" $clock [dict get $aims $clock] [tcl::mathfunc::min {*}$times] \
+        [tcl::mathfunc::max {*}$times]]
+    }
+  }
+}
+
+# Macros grouped by clock net, one buffer for both pins where the two ports share a clock. Each starts on the
+# nearest tree net.
+set groups {}
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin net_name
+  dict lappend groups [list $inst_name $net_name] $pin
+}
+set ::macro_buffers {}
+set index 0
+dict for {key pins} $groups {
+  lassign $key inst_name clock
+  set inst [$block findInst $inst_name]
+  set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  set nearest_distance 1e30
+  foreach net [tree_nets [[$block findBTerm $clock] getNet]] {
+    set distance [distance_to_net $net $x $y]
+    if {$distance < $nearest_distance && ![string match ${clock}_insertion* [$net getName]]} {
+      set nearest_distance $distance
+      set nearest $net
+    }
+  }
+  set name clock_macro_[incr index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] $name]
+  set side [expr {[$inst getOrient] eq "R0" ? -1 : 1}]
+  $buffer setLocation [expr {$x + $side * round(1.5 * $dbu)}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $nearest
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  lappend ::macro_buffers [list $name $clock $inst_name $pins]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+tune_macro_clocks $clocks 2 3
+
+# TIMING REPAIR
+# Port budgets follow the tree, so the constraints are read again now that it stands.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+keep_clock_network
+
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+set before [hold_instance_names]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+estimate_parasitics -placement
+
+# Repair and legalizing move registers, so the macro buffers are tuned again and the macro inputs repaired.
+tune_macro_clocks $clocks 1 3
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+record_hold_buffers $before cts_func
+estimate_parasitics -placement
+report_trees $clocks "after repair"
+report_tns
+report_wns
+report_worst_slack -min

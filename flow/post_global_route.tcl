@@ -1,0 +1,1 @@
+record_hold_buffers $::hold_before global_route
