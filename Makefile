@@ -7,7 +7,7 @@ CONFIG  := signoff/lar_router.toml
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: help bench mutants model check-floorplan early ci signoff
+.PHONY: help bench mutants model ci picture
 
 help:
 	@echo "make ci          what CI runs: bench, mutants, flow to placement, early sign-off, floorplan and scan rules"
@@ -29,3 +29,11 @@ model:
 # CI
 ci:
 	bash .ci/test.sh
+
+# DOCUMENTATION PICTURE
+# The README's picture of the placed block, scaled down to 600 pixels wide.
+picture: $(FLOW_BUILD)/place.def
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLACE_DEF=$< PICTURE=$(FLOW_BUILD)/doc_place.png $(VIEW_TOOL) -no_splash -exit flow/picture.tcl \
+	  > $(FLOW_BUILD)/doc_place.log 2>&1
+	convert $(FLOW_BUILD)/doc_place.png -resize 600x -strip doc/images/lar_router_place.png

@@ -44,7 +44,7 @@ tools_present() {
 step tools tools_present
 
 # FUNCTION
-step lock_design_bench_mutants signoff run signoff/lar_router.toml --only lock,design,bench,mutants \
+step function signoff run signoff/lar_router.toml --only lock,design,bench,coverage,mutants -j 12 \
   --out build/signoff/ci-function
 
 # FLOW TO PLACEMENT
