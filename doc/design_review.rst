@@ -167,5 +167,7 @@ Second review
      - medium
      - A capture mode: test clock on all five ports, scan_en at 0, and none of
        the functional hold exceptions, timed and repaired at every corner.
-     - not built yet: the capture mode constraints are planned with the clock
-       trees
+     - sign-off mode ``capture`` (constraints/lar_router_capture.sdc), timed
+       at every corner, with its own hold repair pass in the flow. In run 007
+       every crossing path met hold in capture; three port registers miss by
+       4.5 ps, listed in signoff/pending
