@@ -6,13 +6,18 @@ CONFIG  := signoff/lar_router.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/checks.mk
 
-.PHONY: help bench mutants model ci picture
+.PHONY: help bench mutants model ci picture signoff
 
 help:
-	@echo "make ci          what CI runs: bench, mutants, flow to placement, early sign-off, floorplan and scan rules"
+	@echo "make ci          what CI runs: function checks, flow to placement, netlist checks, early sign-off, floorplan and scan rules"
 	@echo "make bench       testbench runs on the RTL (sign-off design and bench checks)"
 	@echo "make model       protocol models (outside CI)"
+	@echo "make equiv [NETLIST=]  the flow's last netlist against the RTL, scan held off"
+	@echo "make scan-sim    shift through all 16 chains of the flow's last netlist"
+	@echo "make xcheck      control outputs known after reset, RTL and netlist"
+	@echo "make cts | route | final   later stages of the flow"
 	@echo "make synth | floorplan | place"
 	@echo "make signoff     every level from a clean checkout to GDS, then the whole sign-off"
 
@@ -37,3 +42,10 @@ picture: $(FLOW_BUILD)/place.def
 	QT_QPA_PLATFORM=offscreen PLACE_DEF=$< PICTURE=$(FLOW_BUILD)/doc_place.png $(VIEW_TOOL) -no_splash -exit flow/picture.tcl \
 	  > $(FLOW_BUILD)/doc_place.log 2>&1
 	convert $(FLOW_BUILD)/doc_place.png -resize 600x -strip doc/images/lar_router_place.png
+
+# SIGN-OFF
+# Rebuilds the layout to GDS from the committed files, then runs the whole sign-off and the project's own checks.
+signoff:
+	$(MAKE) synth floorplan place cts route final
+	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) equiv scan-sim xcheck

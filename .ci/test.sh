@@ -50,6 +50,14 @@ step function signoff run signoff/lar_router.toml --only lock,design,bench,cover
 # FLOW TO PLACEMENT
 step flow_place make synth floorplan place
 
+# NETLIST CHECKS
+step equiv make equiv
+step equiv_fails_on_bad_input bash tests/equiv_fails.sh
+step scan_sim make scan-sim
+step scan_sim_fails_on_bad_input bash tests/scan_sim_fails.sh
+step xcheck make xcheck
+step xcheck_fails_on_bad_input bash tests/xcheck_fails.sh
+
 # EARLY SIGN-OFF ON THE PLACED LAYOUT
 step early signoff run signoff/lar_router.toml --early build/flow/place.def
 
