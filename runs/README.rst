@@ -1,0 +1,27 @@
+Runs
+====
+
+One row per run that decided something; each has a record beside this file.
+Slack is the worst at the slow corner in func unless the row says otherwise,
+hold the worst over every mode and corner that the run timed. Overflow is
+global routing's count of tracks over the adjusted capacity; no run had an
+edge short of real tracks.
+
+=====  ====================  =================  ===========  ============  =========  ===========  ============  =============================
+Run    Stage reached         WNS (ps)           TNS (ps)     Hold (ps)     Overflow   Router DRC   Cells         Area (um2)
+=====  ====================  =================  ===========  ============  =========  ===========  ============  =============================
+001    synthesis             n/a                n/a          n/a           n/a        n/a          76,774        24,096 with macros
+002    placement             -97.1              -25,888      n/a           n/a        n/a          87,072        26,903 placed
+003    placement             -13.5              -25          n/a           n/a        n/a          86,035 synth  25,485 with macros (synth)
+004    clock tree            -79                -122         +10           n/a        n/a          76,774 synth  24,096 with macros (synth)
+005    clock tree            -21.8              -46.5        +10           n/a        n/a          76,774 synth  24,096 with macros (synth)
+006    route, GDS            -53.7 at global    n/a          n/a           403        4,325        76,774 synth  24,096 with macros (synth)
+                             route
+007    GDS, whole sign-off   -41.8              -90          -4.5 (shift,  4,435      5,940,       107,746       25,485 with macros (synth)
+                                                             capture)                 3 opens      placed
+008    placement             -13.5              -25          n/a           n/a        n/a          86,035 synth  same as 003
+=====  ====================  =================  ===========  ============  =========  ===========  ============  =============================
+
+Runs 004 to 006 used the netlist of run 001, before the RTL path fixes, to
+learn the flow's problems early. Run 008 repeats run 003's placement after run
+007's wider macro channels were taken back out.
