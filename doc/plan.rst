@@ -55,7 +55,13 @@ typical Liberty view, so their instances get a 10% derate.
 
 There are two modes. ``func`` times the five clocks above. ``shift`` creates
 one clock, ``test_clk``, at 5 ns on all five clock ports with ``scan_en``
-held at 1.
+held at 1. A third set of constraints, ``capture``, times the scan capture
+cycle: the same test clock on all five ports with ``scan_en`` at 0 and none of
+the functional hold exceptions on the crossings. A Gray pointer flop feeding a
+synchronizer is hold-checked in neither func (false hold path) nor shift
+(``scan_en`` high), so without it new data could race through on the capture
+edge when the trees of two domains differ by their skew and OCV (review
+finding S5). The flow repairs hold in all three.
 
 Throughput
 ----------
