@@ -8,7 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 
-.PHONY: help bench mutants model ci picture signoff
+.PHONY: help bench mutants model ci picture signoff macro-lib
 
 help:
 	@echo "make ci          what CI runs: function checks, flow to placement, netlist checks, early sign-off, floorplan and scan rules"
@@ -49,3 +49,12 @@ signoff:
 	$(MAKE) synth floorplan place cts route final
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) equiv scan-sim xcheck
+
+# MACRO LIBERTY FOR SIGN-OFF
+# Sign-off reads a copy of the macro's Liberty without internal power; the early run needs it before the
+# final stage has made it.
+macro-lib: $(FLOW_BUILD)/macro/fakeregfile_128x64.lib
+
+$(FLOW_BUILD)/macro/fakeregfile_128x64.lib: flow/macro_lib.tcl
+	mkdir -p $(@D)
+	tclsh flow/macro_lib.tcl $(MACRO_LIB) $@

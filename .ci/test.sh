@@ -59,6 +59,7 @@ step xcheck make xcheck
 step xcheck_fails_on_bad_input bash tests/xcheck_fails.sh
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUT
+step macro_lib make macro-lib
 step early signoff run signoff/lar_router.toml --early build/flow/place.def
 
 # FLOORPLAN AND SCAN RULES
