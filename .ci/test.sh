@@ -50,6 +50,16 @@ step function signoff run signoff/lar_router.toml --only lock,design,bench,cover
 # FLOW TO PLACEMENT
 step flow_place make synth floorplan place
 
+# FLOW THROUGH DETAILED ROUTING
+step flow_route make cts route final
+
+# LAYOUT CHECKS OF THE ROUTED BLOCK
+# Sign-off's own checks of the routed layout: an illegal macro, an unconnected supply, an unrouted net or a
+# router marker, an unconstrained endpoint, an exception that matches nothing, or negative slack fails here
+# unless signoff/pending lists it.
+step routed_layout signoff run signoff/lar_router.toml --only lock,macros,grid,routing,constrained,exceptions,slack \
+  -j 12 --out build/signoff/ci-layout
+
 # NETLIST CHECKS
 step equiv make equiv
 step equiv_fails_on_bad_input bash tests/equiv_fails.sh

@@ -20,6 +20,9 @@ Run    Stage reached         WNS (ps)           TNS (ps)     Hold (ps)     Overf
 007    GDS, whole sign-off   -41.8              -90          -4.5 (shift,  4,435      5,940,       107,746       25,485 with macros (synth)
                                                              capture)                 3 opens      placed
 008    placement             -13.5              -25          n/a           n/a        n/a          86,035 synth  same as 003
+009    route, GDS            -35.5 routed,      -69.6        +8.9 (func)   466        0,           107,811       29,667 placed with macros
+                             -53.0 at global                                          0 opens      placed
+                             route
 =====  ====================  =================  ===========  ============  =========  ===========  ============  =============================
 
 Runs 004 to 006 used the netlist of run 001, before the RTL path fixes, to
