@@ -18,6 +18,7 @@ help:
 	@echo "make scan-sim    shift through all 16 chains of the flow's last netlist"
 	@echo "make xcheck      control outputs known after reset, RTL and netlist"
 	@echo "make cts | route | final   later stages of the flow"
+	@echo "make targets     skew and insertion, hold buffers by cause, SLVT share and utilization, TT hold"
 	@echo "make synth | floorplan | place"
 	@echo "make signoff     every level from a clean checkout to GDS, then the whole sign-off"
 
@@ -48,7 +49,7 @@ picture: $(FLOW_BUILD)/place.def
 signoff:
 	$(MAKE) synth floorplan place cts route final
 	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) equiv scan-sim xcheck
+	$(MAKE) equiv scan-sim xcheck targets
 
 # MACRO LIBERTY FOR SIGN-OFF
 # Sign-off reads a copy of the macro's Liberty without internal power; the early run needs it before the
@@ -58,3 +59,33 @@ macro-lib: $(FLOW_BUILD)/macro/fakeregfile_128x64.lib
 $(FLOW_BUILD)/macro/fakeregfile_128x64.lib: flow/macro_lib.tcl
 	mkdir -p $(@D)
 	tclsh flow/macro_lib.tcl $(MACRO_LIB) $@
+
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+# One session for each mode and corner; the logs go to $(FLOW_BUILD)/targets.
+TARGETS_BUILD = $(FLOW_BUILD)/targets
+REPORT_CMD = $(VIEW_TOOL) -no_splash -threads 4 -exit
+REPORT_MODES = func shift capture
+.PHONY: targets cell-report clock-report hold-report tt-hold targets-tests
+targets: cell-report clock-report hold-report tt-hold
+
+cell-report:
+	@mkdir -p $(TARGETS_BUILD)
+	@$(REPORT_CMD) scripts/cell_report.tcl > $(TARGETS_BUILD)/cell.log 2>&1; status=$$?; \
+	  sed -n '/^\(Group\|FAIL layout\)/,$$p' $(TARGETS_BUILD)/cell.log; exit $$status
+
+clock-report hold-report:
+	@mkdir -p $(TARGETS_BUILD); status=0; name=$(subst -,_,$@); \
+	for mode in $(REPORT_MODES); do for corner in slow fast; do \
+	  log=$(TARGETS_BUILD)/$$name.$$mode.$$corner.log; \
+	  MODE=$$mode CORNER=$$corner TARGETS_BUILD=$(TARGETS_BUILD) $(REPORT_CMD) scripts/$$name.tcl > $$log 2>&1 || status=1; \
+	  sed -n '/^\(Clock trees, mode\|Hold buffers in\|FAIL inputs\)/,$$p' $$log; \
+	done; done; exit $$status
+
+tt-hold:
+	@mkdir -p $(TARGETS_BUILD); status=0; \
+	for mode in $(REPORT_MODES); do log=$(TARGETS_BUILD)/tt_hold.$$mode.log; \
+	  MODE=$$mode TARGETS_BUILD=$(TARGETS_BUILD) $(REPORT_CMD) scripts/tt_hold.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|tt_hold) ' $$log; done; exit $$status
+
+targets-tests:
+	bash tests/cell_report_fails.sh && bash tests/clock_report_fails.sh && bash tests/hold_report_fails.sh && bash tests/tt_hold_fails.sh
