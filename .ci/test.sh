@@ -55,9 +55,10 @@ step flow_route make cts route final
 
 # LAYOUT CHECKS OF THE ROUTED BLOCK
 # Sign-off's own checks of the routed layout: an illegal macro, an unconnected supply, an unrouted net or a
-# router marker, an unconstrained endpoint, an exception that matches nothing, or negative slack fails here
-# unless signoff/pending lists it.
-step routed_layout signoff run signoff/lar_router.toml --only lock,macros,grid,routing,constrained,exceptions,slack \
+# router marker, or negative slack fails here unless signoff/pending lists it. Unconstrained endpoints and
+# exceptions that match nothing are judged by the early run below, on the same constraints; on the routed
+# block those two audits take over half an hour.
+step routed_layout signoff run signoff/lar_router.toml --only lock,macros,grid,routing,slack \
   -j 12 --out build/signoff/ci-layout
 
 # NETLIST CHECKS
