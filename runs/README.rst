@@ -23,6 +23,8 @@ Run    Stage reached         WNS (ps)           TNS (ps)     Hold (ps)     Overf
 009    route, GDS            -35.5 routed,      -69.6        +8.9 (func)   466        0,           107,811       29,667 placed with macros
                              -53.0 at global                                          0 opens      placed
                              route
+011    GDS, CI checks        -34.5              -66.6        -1.8 (shift,  466        0,           same as 009   29,667 placed with macros
+                                                             capture)                 0 opens
 =====  ====================  =================  ===========  ============  =========  ===========  ============  =============================
 
 Runs 004 to 006 used the netlist of run 001, before the RTL path fixes, to
