@@ -80,7 +80,7 @@ var
   engine : Request;              -- one result slot
   channel : array [Slot] of Message;
 
--- HELPERS
+-- FUNCTIONS
 
 function Previous(s : Seq) : Seq;
 begin

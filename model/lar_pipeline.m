@@ -79,7 +79,7 @@ var
   engine : array [Seq] of boolean;   -- requests the engine holds
   channel : array [Slot] of Message;
 
--- HELPERS
+-- FUNCTIONS
 
 function Previous(s : Seq) : Seq;
 begin

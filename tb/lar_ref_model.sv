@@ -68,7 +68,7 @@ package lar_ref_pkg;
     if (crc != 24'hA04835) bench_fail($sformatf("CRC24 of zeros then ones is %06h, expected A04835", crc));
   endfunction
 
-  // FIELD HELPERS
+  // FIELD ACCESS
   function automatic word_t control_word(bit [1:0] kind, bit xoff, bit [23:0] crc);
     word_t word;
     word = '0;
