@@ -134,15 +134,7 @@ module engine_if
     end
   end
 
-  logic request_clk;
   logic spare_clk;
-
-  clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (request_load & (spare_valid | queue_pop)),
-    .test_enable (scan_en),
-    .gated_clk   (request_clk)
-  );
 
   clock_gate u_spare_gate (
     .clk         (clk),
@@ -151,8 +143,12 @@ module engine_if
     .gated_clk   (spare_clk)
   );
 
-  always_ff @(posedge request_clk) begin
-    request_entry <= spare_valid ? spare_entry : queue_entry[read_pointer];
+  // The port register loads through an enable on its data, not through a clock gate: the engine's ready
+  // arrives late in the cycle, and a gate's enable would have to settle before the gate's early clock.
+  always_ff @(posedge clk) begin
+    if (request_load & (spare_valid | queue_pop)) begin
+      request_entry <= spare_valid ? spare_entry : queue_entry[read_pointer];
+    end
   end
 
   always_ff @(posedge spare_clk) begin
