@@ -18,3 +18,7 @@ SIM_CMD = $(SIM_TOOL) sim
 # EQUIVALENCE
 EQUIV_TOOL ?= eqcheck
 EQUIV_CMD = $(EQUIV_TOOL) --config
+
+# HOOKS
+# Steps that need the layout tool's own commands, sourced by the flow's scripts.
+export CASE_PORT_REPAIR_TCL = $(CURDIR)/tools/hooks/case_ports.tcl
