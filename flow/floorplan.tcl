@@ -21,19 +21,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.62
+# The outline is frozen with the RTL: 62% of the scan netlist's cells and macros at the freeze (27,552 um2 of
+# 86,134 synthesized cells, 42 macros and scan flops), in a 2:1 rectangle on whole sites and rows. The figures
+# below measure the present netlist against it.
 set row_height 0.270
 set ::site_width 0.054
 set margin 1.08
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt(2.0 * $core_area) / $::site_width) * $::site_width}]
-set core_height [expr {round($core_width / 2.0 / $row_height) * $row_height}]
+set core_width 298.134
+set core_height 149.040
 set ::die_width [expr {$core_width + 2 * $margin}]
 set ::die_height [expr {$core_height + 2 * $margin}]
+set netlist_area [expr {$cell_area + $scan_area + $macro_area}]
 puts [format "Outline: cells %.0f um2, scan flops %.0f um2 more, macros %.0f um2, total %.0f um2" \
-  $cell_area $scan_area $macro_area [expr {$cell_area + $scan_area + $macro_area}]]
-puts [format "Outline: core %.3f x %.3f um (%.0f um2) at %.0f%%, die %.3f x %.3f um" \
-  $core_width $core_height [expr {$core_width * $core_height}] [expr {100 * $utilization}] $::die_width $::die_height]
+  $cell_area $scan_area $macro_area $netlist_area]
+puts [format "Outline: frozen core %.3f x %.3f um (%.0f um2), %.1f%% of it taken by the netlist, die %.3f x %.3f um" \
+  $core_width $core_height [expr {$core_width * $core_height}] [expr {100 * $netlist_area / $core_width / $core_height}] \
+  $::die_width $::die_height]
 
 initialize_floorplan -die_area [list 0 0 $::die_width $::die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \

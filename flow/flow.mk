@@ -14,9 +14,11 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/floorplan.tc
   flow/parasitics.tcl
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan.def flow/config.mk flow/scan.tcl flow/parasitics.tcl
 CTS_INPUTS = $(FLOW_BUILD)/place.def flow/config.mk flow/parasitics.tcl flow/pre_cts.tcl flow/post_cts.tcl \
-  flow/hold.tcl flow/hold_causes.tcl flow/clock_network.tcl $(sort $(wildcard constraints/*.sdc))
+  flow/hold.tcl flow/hold_causes.tcl flow/clock_network.tcl $(sort $(wildcard constraints/*.sdc)) \
+  tools/hooks/case_ports.tcl
 ROUTE_INPUTS = $(FLOW_BUILD)/cts.def flow/config.mk flow/parasitics.tcl flow/pre_global_route.tcl \
-  flow/post_global_route.tcl flow/hold_causes.tcl
+  flow/post_global_route.tcl flow/hold.tcl flow/hold_causes.tcl flow/clock_network.tcl \
+  constraints/lar_router_shift.sdc constraints/lar_router_capture.sdc
 FINAL_INPUTS = $(FLOW_BUILD)/route.def flow/config.mk flow/macro_lib.tcl
 MACRO_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
@@ -79,8 +81,18 @@ $(FLOW_BUILD)/cts.def: $(FLOW_BUILD)/cts.stamp
 	SAVE_ODB=$(FLOW_RESULTS)/4_cts.odb SAVE_DEF=$@.tmp $(PNR_CMD) flow/save_def.tcl > $@.log 2>&1
 	mv $@.tmp $@
 
+# Global routing repairs func; shift and capture are repaired behind it, each in a session of its own, on the
+# global routes' parasitics, before detailed routing.
 $(FLOW_BUILD)/route.def: $(FLOW_BUILD)/route.stamp
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	cp constraints/lar_router_shift.sdc $(FLOW_RESULTS)/shift.sdc
+	cp constraints/lar_router_capture.sdc $(FLOW_RESULTS)/capture.sdc
+	HOLD_STAGE=global_route HOLD_MODE=shift HOLD_INPUT=5_1_grt HOLD_OUTPUT=5_1_grt_shift \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_shift > /dev/null
+	HOLD_STAGE=global_route HOLD_MODE=capture HOLD_INPUT=5_1_grt_shift HOLD_OUTPUT=5_1_grt_capture \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_capture > /dev/null
+	cp $(FLOW_RESULTS)/5_1_grt_capture.odb $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	SAVE_ODB=$(FLOW_RESULTS)/5_route.odb SAVE_DEF=$@.tmp $(PNR_CMD) flow/save_def.tcl > $@.log 2>&1
 	mv $@.tmp $@
 

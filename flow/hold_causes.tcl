@@ -16,14 +16,62 @@ proc hold_instance_names {} {
   return $names
 }
 
+# A buffer with no timed path through it (its path may be timed in another mode only) takes its class from the
+# pins that it drives, followed through further buffers.
+proc hold_cause_by_loads {name} {
+  set block [ord::get_db_block]
+  set queue [list $name]
+  set seen {}
+  set found {}
+  while {[llength $queue]} {
+    set inst [$block findInst [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      dict set found io 1
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[$master isBlock]} {
+        dict set found macro 1
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        dict set found scan 1
+      } elseif {[string match hold* [$load getName]] && [$load findITerm Y] ne "NULL"} {
+        lappend queue [$load getName]
+      } elseif {[string match *first_stage* [$load getName]]} {
+        dict set found crossing 1
+      } else {
+        dict set found register 1
+      }
+    }
+  }
+  foreach cause {macro scan io crossing register} {
+    if {[dict exists $found $cause]} {
+      return [list $cause "" "" ""]
+    }
+  }
+  return [list register "" "" ""]
+}
+
 proc hold_cause {name} {
   set output [get_pins -quiet "$name/Y"]
   if {![llength $output]} {
-    return [list none "" "" ""]
+    return [hold_cause_by_loads $name]
   }
   set paths [find_timing_paths -through $output -path_delay min -group_path_count 1]
   if {![llength $paths]} {
-    return [list none "" "" ""]
+    return [hold_cause_by_loads $name]
   }
   set path [lindex $paths 0]
   set start [get_property $path startpoint]
@@ -33,7 +81,7 @@ proc hold_cause {name} {
   set slack [get_property $path slack]
   set end_is_port [expr {[get_property $end is_port]}]
   set start_is_port [expr {[get_property $start is_port]}]
-  if {!$end_is_port && [get_property [get_cells -of_objects $end] is_macro]} {
+  if {!$end_is_port && [[[sta::sta_to_db_inst [get_cells -of_objects $end]] getMaster] isBlock]} {
     set cause macro
   } elseif {!$end_is_port && [get_property $end lib_pin_name] eq "SI"} {
     set cause scan

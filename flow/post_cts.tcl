@@ -306,6 +306,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 keep_clock_network
 
+# Ports held by case analysis, the scan enable among them, get their buffer trees before timing repair.
+source $::env(CASE_PORT_REPAIR_TCL)
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 set before [hold_instance_names]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

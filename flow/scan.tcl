@@ -109,8 +109,16 @@ dict for {number chain} $chains {
       [$inst findITerm QN] connect $net
     }
   }
+  # The scan output gets a buffer of its own, so that the port's load never sits on the last flop.
   set output [$block findBTerm "scan_out\[$number\]"]
   set tied [$output getNet]
+  set last [lindex $chain end]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$number"]
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_out_$number"]
+  [$buffer findITerm Y] connect $net
   $output connect $net
   foreach iterm [$tied getITerms] {
     odb::dbInst_destroy [$iterm getInst]
@@ -118,6 +126,8 @@ dict for {number chain} $chains {
   odb::dbNet_destroy $tied
   puts "Scan: chain $number on [lindex $chain_clocks $number], [llength $chain] flops, ends at [[lindex $chain end] getName]"
 }
+
+global_connect
 
 set stitched [tcl::mathop::+ {*}[lmap chain [dict values $chains] {llength $chain}]]
 if {$stitched != [llength $scan_flops]} {

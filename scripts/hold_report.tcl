@@ -10,7 +10,7 @@ set corner [from_environment CORNER fast]
 set work [from_environment TARGETS_BUILD build/targets]
 set area_limit [from_environment HOLD_AREA_LIMIT 7.0]
 set causes {crossing macro scan io register}
-set passes {cts_func shift capture global_route}
+set passes {cts_func shift capture global_route grt_shift grt_capture}
 
 # REPORTING
 # A limit that cannot be evaluated fails.
