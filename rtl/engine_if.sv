@@ -90,23 +90,27 @@ module engine_if
   end
 
   // ENGINE REQUEST REGISTERS
-  // The port register is backed by a spare, and the queue pops only into an empty spare, so
-  // the pop needs no ready. The engine's ready arrives late and only decides the two
-  // registers' loads: a taken port register takes the spare, or the popped entry if the
-  // spare is empty, and a popped entry that the port register cannot take waits in the spare.
-  logic                  spare_valid;
-  logic [ENTRY_BITS-1:0] spare_entry;
-  logic [ENTRY_BITS-1:0] request_entry;
-  logic                  request_load;
-  logic                  spare_load;
-  logic                  taken;
+  // Two request registers take turns at the port, and a select register names the one shown. The queue pops
+  // into a free register on registered state alone, so the engine's ready, which arrives late, reaches only
+  // the select copies and the two valid flags and never the loads of the wide registers.
+  localparam int SELECT_COPIES = 8;
 
-  assign queue_pop = ~spare_valid & (queue_count != '0);
-  assign queue_free = (QUEUE_BITS+1)'(QUEUE_DEPTH) - queue_count;
+  logic [1:0]                  held_valid;
+  logic [1:0][ENTRY_BITS-1:0]  held_entry;
+  logic [1:0]                  held_load;
+  logic [SELECT_COPIES-1:0]    shown;           // one copy for each eighth of the port bits
+  logic                        front;
+  logic [ENTRY_BITS-1:0]       request_entry;
+  logic                        taken;
 
+  assign front = shown[0];
+  assign se_req_valid = held_valid[front];
   assign taken = se_req_valid & se_req_ready;
-  assign request_load = taken | ~se_req_valid;
-  assign spare_load = queue_pop & ~request_load;
+
+  assign queue_pop = ~(held_valid[0] & held_valid[1]) & (queue_count != '0);
+  assign queue_free = (QUEUE_BITS+1)'(QUEUE_DEPTH) - queue_count;
+  assign held_load[0] = queue_pop & (held_valid[front] ? front : ~front);
+  assign held_load[1] = queue_pop & (held_valid[front] ? ~front : front);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -122,37 +126,33 @@ module engine_if
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      se_req_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      held_valid <= '0;
+      shown <= '0;
     end else begin
-      if (request_load) begin
-        se_req_valid <= spare_valid | queue_pop;
-        spare_valid <= 1'b0;
-      end else if (spare_load) begin
-        spare_valid <= 1'b1;
-      end
+      held_valid[0] <= (held_valid[0] & ~(taken & ~front)) | held_load[0];
+      held_valid[1] <= (held_valid[1] & ~(taken & front)) | held_load[1];
+      shown <= shown ^ {SELECT_COPIES{taken}};
     end
   end
 
-  logic spare_clk;
+  for (genvar held = 0; held < 2; held++) begin : gen_held
+    logic held_clk;
 
-  clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (spare_load),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clk)
-  );
+    clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (held_load[held]),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
 
-  // The port register loads through an enable on its data, not through a clock gate: the engine's ready
-  // arrives late in the cycle, and a gate's enable would have to settle before the gate's early clock.
-  always_ff @(posedge clk) begin
-    if (request_load & (spare_valid | queue_pop)) begin
-      request_entry <= spare_valid ? spare_entry : queue_entry[read_pointer];
+    always_ff @(posedge held_clk) begin
+      held_entry[held] <= queue_entry[read_pointer];
     end
   end
 
-  always_ff @(posedge spare_clk) begin
-    spare_entry <= queue_entry[read_pointer];
+  for (genvar port_bit = 0; port_bit < ENTRY_BITS; port_bit++) begin : gen_port_bit
+    assign request_entry[port_bit] = shown[port_bit * SELECT_COPIES / ENTRY_BITS] ? held_entry[1][port_bit]
+                                                                                    : held_entry[0][port_bit];
   end
 
   assign se_req_seq = {{(16-SEQ_BITS){1'b0}}, request_entry[ENTRY_BITS-1:SLOT_BITS]};
@@ -279,9 +279,11 @@ module engine_if
   end
 
   // CHECKS
-  spare_behind_port: assert property (@(posedge clk) disable iff (reset)
-    !spare_valid || se_req_valid);
-  pop_into_empty_spare: assert property (@(posedge clk) disable iff (reset)
-    !queue_pop || !spare_valid);
+  // The register behind the port is never full while the one at the port is empty, and the shown copies
+  // always agree.
+  next_behind_front: assert property (@(posedge clk) disable iff (reset)
+    !held_valid[~front] || held_valid[front]);
+  select_copies_agree: assert property (@(posedge clk) disable iff (reset)
+    (shown == '0) || (shown == '1));
 
 endmodule
