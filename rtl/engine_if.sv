@@ -175,9 +175,11 @@ module engine_if
     end
   end
 
+  // The result registers load whenever the port is ready, valid or not, because se_rsp_valid arrives too
+  // late for a gate's enable. result_valid marks the cycles whose contents count.
   clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (se_rsp_valid & se_rsp_ready),
+    .enable      (se_rsp_ready),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
