@@ -40,7 +40,9 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 1000 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
-# The tester applies and strobes the functional ports with the same budget.
+# The tester applies and strobes the functional ports. An input changes no earlier than 30 ps after the edge, the
+# least hold budget of the functional interfaces, so that hold repair in this mode never pads a functional
+# input beyond what func needs.
 set clock_ports [get_ports {core_clk hclk rx_up_clk rx_dn_clk tx_clk}]
 set reset_ports [get_ports {core_rst_n hrst_n rx_up_rst_n rx_dn_rst_n tx_rst_n}]
 set functional_inputs {}
@@ -53,7 +55,7 @@ foreach port [all_inputs] {
 }
 set functional_outputs [get_ports {up_tx_* dn_tx_* se_* ahb_*} -filter "direction == output"]
 set_input_delay {*}$outside -max 1000 $functional_inputs
-set_input_delay {*}$outside -min 0 $functional_inputs
+set_input_delay {*}$outside -min 30 $functional_inputs
 set_output_delay {*}$outside -max 1000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
 
