@@ -265,8 +265,19 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle, wide side east to west along the data flow,
-at 62% utilization of cells and macros. It is computed by the floorplan script
-from the synthesized netlist's area and fixed at RTL freeze.
+at 62% utilization of the scan netlist's cells and macros. It was computed
+from the frozen RTL's netlist and is now fixed in the floorplan script:
+
+===========  ======================  ==========
+Outline      Width x height (um)     Area (um2)
+===========  ======================  ==========
+Core         298.134 x 149.040       44,433.9
+Die          300.294 x 151.200       45,404.5
+===========  ======================  ==========
+
+The die adds a 1.08 um margin on every side. The scan netlist holds 27,553 um2
+of cells and macros (13,934 um2 of cells, 1,821 um2 more once the flops are
+scan flops, and 11,798 um2 of macros).
 
 - West band: upstream receive framer behind the ``up_rx_*`` pins in the north
   half of the west edge, host transmit framer behind the ``up_tx_*`` pins in
@@ -314,6 +325,19 @@ Hold buffers must stay under 7% of standard-cell area. Each one is attributed
 to a cause (crossing, macro pin, scan, I/O) by the endpoints it serves, and the
 hold report gives the area per corner, mode and cause. SLVT cells stay at or
 under 25% of cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 856645a, with ``RANGE_ENTRIES`` at 80. Synthesis
+of that commit gives 86,249 cells, 24,982 of them registers, and 25,486.9 um2
+with the macros. The last change before the freeze moved the engine request
+registers off the late ``se_req_ready`` (two held registers behind a select).
+A later RTL change needs a reason from a report, a review finding or a failing
+test.
+
+The block is one flat level, so timing across a hierarchy of partitions does
+not arise: sign-off times the whole netlist at once in every mode and corner.
 
 Verification
 ------------
