@@ -329,11 +329,12 @@ under 25% of cells.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 856645a, with ``RANGE_ENTRIES`` at 80. Synthesis
-of that commit gives 86,249 cells, 24,982 of them registers, and 25,486.9 um2
-with the macros. The last change before the freeze moved the engine request
-registers off the late ``se_req_ready`` (two held registers behind a select).
-A later RTL change needs a reason from a report, a review finding or a failing
+The RTL is frozen at commit 8ff9ad6, with ``RANGE_ENTRIES`` at 80. Synthesis
+of that commit gives 86,168 cells, 24,982 of them registers, and 25,491.8 um2
+with the macros. The last changes before the freeze took the late engine
+inputs off wide loads and clock-gate enables: the request side now alternates
+between two held registers behind a select, and the result registers are
+gated by the registered ``se_rsp_ready``. A later RTL change needs a reason from a report, a review finding or a failing
 test.
 
 The block is one flat level, so timing across a hierarchy of partitions does

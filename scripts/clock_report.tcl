@@ -153,6 +153,7 @@ foreach port $tree_ports {
     incr macro_pins $is_macro
     set middle [expr {($late + $early) / 2.0}]
     lappend times $middle
+    lappend part_times($port,$is_macro) $middle
     lappend everything $middle
     set latest [expr {max($latest, $late)}]
   }
@@ -170,6 +171,27 @@ puts "Clock trees, mode $mode, corner $corner, propagated, extracted: times in p
 puts [format "%-10s %7s %6s %7s %7s %7s %7s %9s" Tree Sinks Macro Mean Min Max Skew Insertion]
 foreach row $rows {
   puts [format "%-10s %7d %6d %7.1f %7.1f %7.1f %7.1f %9.1f" {*}$row]
+}
+# The same arrivals split into register and macro clock pins, to show where a tree's skew comes from.
+puts [format "%-10s %7s %7s %7s %7s %7s" Tree "Reg min" "Reg max" "Reg skew" "Mac min" "Mac max"]
+foreach port $tree_ports {
+  set columns {}
+  foreach is_macro {0 1} {
+    if {[info exists part_times($port,$is_macro)]} {
+      set first [tcl::mathfunc::min {*}$part_times($port,$is_macro)]
+      set last [tcl::mathfunc::max {*}$part_times($port,$is_macro)]
+      lappend columns [format %7.1f $first] [format %7.1f $last]
+      if {!$is_macro} {
+        lappend columns [format %8.1f [expr {$last - $first}]]
+      }
+    } else {
+      lappend columns [format %7s -] [format %7s -]
+      if {!$is_macro} {
+        lappend columns [format %8s -]
+      }
+    }
+  }
+  puts [format "%-10s %s" $port [join $columns " "]]
 }
 if {[llength $everything]} {
   set spread [expr {[tcl::mathfunc::max {*}$everything] - [tcl::mathfunc::min {*}$everything]}]
