@@ -8,7 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 
-.PHONY: help bench mutants model ci picture signoff macro-lib
+.PHONY: help bench mutants model ci picture picture-final signoff macro-lib
 
 help:
 	@echo "make ci          what CI runs: function checks, flow to placement, netlist checks, early sign-off, floorplan and scan rules"
@@ -43,6 +43,11 @@ picture: $(FLOW_BUILD)/place.def
 	QT_QPA_PLATFORM=offscreen PLACE_DEF=$< PICTURE=$(FLOW_BUILD)/doc_place.png $(VIEW_TOOL) -no_splash -exit flow/picture.tcl \
 	  > $(FLOW_BUILD)/doc_place.log 2>&1
 	convert $(FLOW_BUILD)/doc_place.png -resize 600x -strip doc/images/lar_router_place.png
+
+# The picture of the routed block that the final stage draws, scaled down the same way.
+picture-final: $(FLOW_BUILD)/final.png
+	mkdir -p doc/images
+	convert $< -resize 800x -strip doc/images/lar_router_final.png
 
 # SIGN-OFF
 # Rebuilds the layout to GDS from the committed files, then runs the whole sign-off and the project's own checks.
