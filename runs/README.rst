@@ -25,6 +25,8 @@ Run    Stage reached         WNS (ps)           TNS (ps)     Hold (ps)     Overf
                              route
 011    GDS, CI checks        -34.5              -66.6        -1.8 (shift,  466        0,           same as 009   29,667 placed with macros
                                                              capture)                 0 opens
+012    GDS, whole sign-off   -29.4              -95.0        +7.7          n/a        0,           86,126 synth  17,883 cells,
+                                                                                      0 opens                    45,404 die
 =====  ====================  =================  ===========  ============  =========  ===========  ============  =============================
 
 Runs 004 to 006 used the netlist of run 001, before the RTL path fixes, to
