@@ -1,5 +1,5 @@
 Run 012: the frozen RTL routed, and a whole sign-off in every mode
-=================================================================
+==================================================================
 
 The flow ran from synthesis to GDS on the frozen RTL (commit 8ff9ad6, 80 range entries) in 15 min 8 s at
 eight threads, with the outline of doc/plan.rst (core 298.134 x 149.040 um, die 300.294 x 151.200 um,
