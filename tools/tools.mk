@@ -21,4 +21,4 @@ EQUIV_CMD = $(EQUIV_TOOL) --config
 
 # HOOKS
 # Steps that need the layout tool's own commands, sourced by the flow's scripts.
-export CASE_PORT_REPAIR_TCL = $(CURDIR)/tools/hooks/case_ports.tcl
+export ROUTED_ECO_TCL = $(CURDIR)/tools/hooks/routed_eco.tcl
