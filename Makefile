@@ -17,7 +17,7 @@ help:
 	@echo "make equiv [NETLIST=]  the flow's last netlist against the RTL, scan held off"
 	@echo "make scan-sim    shift through all 16 chains of the flow's last netlist"
 	@echo "make xcheck      control outputs known after reset, RTL and netlist"
-	@echo "make cts | route | final   later stages of the flow"
+	@echo "make cts | route | eco | final   later stages of the flow"
 	@echo "make targets     skew and insertion, hold buffers by cause, SLVT share and utilization, TT hold"
 	@echo "make synth | floorplan | place"
 	@echo "make signoff     every level from a clean checkout to GDS, then the whole sign-off"
@@ -51,10 +51,11 @@ picture-final: $(FLOW_BUILD)/final.png
 
 # SIGN-OFF
 # Rebuilds the layout to GDS from the committed files, then runs the whole sign-off and the project's own checks.
+# Every check runs even where an earlier one fails, and the target fails if any of them did.
 signoff:
-	$(MAKE) synth floorplan place cts route final
-	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) equiv scan-sim xcheck targets
+	$(MAKE) synth floorplan place cts route eco final
+	status=0; $(SIGNOFF) run $(CONFIG) || status=1; \
+	  $(MAKE) -k equiv scan-sim xcheck targets || status=1; exit $$status
 
 # MACRO LIBERTY FOR SIGN-OFF
 # Sign-off reads a copy of the macro's Liberty without internal power; the early run needs it before the

@@ -51,7 +51,7 @@ step function signoff run signoff/lar_router.toml --only lock,design,bench,cover
 step flow_place make synth floorplan place
 
 # FLOW THROUGH DETAILED ROUTING
-step flow_route make cts route final
+step flow_route make cts route eco final
 
 # LAYOUT CHECKS OF THE ROUTED BLOCK
 # Sign-off's own checks of the routed layout: an illegal macro, an unconnected supply, an unrouted net or a

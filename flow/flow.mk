@@ -15,19 +15,22 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/floorplan.tc
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan.def flow/config.mk flow/scan.tcl flow/parasitics.tcl
 CTS_INPUTS = $(FLOW_BUILD)/place.def flow/config.mk flow/parasitics.tcl flow/pre_cts.tcl flow/post_cts.tcl \
   flow/hold.tcl flow/hold_causes.tcl flow/clock_network.tcl $(sort $(wildcard constraints/*.sdc)) \
-  tools/hooks/case_ports.tcl
+  flow/case_ports.tcl
 ROUTE_INPUTS = $(FLOW_BUILD)/cts.def flow/config.mk flow/parasitics.tcl flow/pre_global_route.tcl \
   flow/post_global_route.tcl flow/hold.tcl flow/hold_causes.tcl flow/clock_network.tcl \
-  constraints/lar_router_shift.sdc constraints/lar_router_capture.sdc
-FINAL_INPUTS = $(FLOW_BUILD)/route.def flow/config.mk flow/macro_lib.tcl
+  constraints/lar_router_shift.sdc constraints/lar_router_capture.sdc flow/case_ports.tcl
+ECO_INPUTS = $(FLOW_BUILD)/route.def flow/config.mk flow/eco.tcl flow/clock_network.tcl flow/case_ports.tcl \
+  $(FUNC_SDC) tools/hooks/routed_eco.tcl
+FINAL_INPUTS = $(FLOW_BUILD)/eco.def flow/config.mk flow/macro_lib.tcl
 MACRO_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: synth floorplan place cts route final flow_force
+.PHONY: synth floorplan place cts route eco final flow_force
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/floorplan.def
 place: $(FLOW_BUILD)/place.def
 cts: $(FLOW_BUILD)/cts.def
 route: $(FLOW_BUILD)/route.def
+eco: $(FLOW_BUILD)/eco.def
 final: $(FLOW_BUILD)/final.def
 
 # CONTENT STAMPS
@@ -44,6 +47,7 @@ $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS)))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call content_stamp,eco,$(ECO_INPUTS)))
 $(eval $(call content_stamp,final,$(FINAL_INPUTS)))
 
 # STAGES
@@ -93,6 +97,19 @@ $(FLOW_BUILD)/route.def: $(FLOW_BUILD)/route.stamp
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_capture > /dev/null
 	cp $(FLOW_RESULTS)/5_1_grt_capture.odb $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_3_routed.odb
+	SAVE_ODB=$(FLOW_RESULTS)/5_route.odb SAVE_DEF=$@.tmp $(PNR_CMD) flow/save_def.tcl > $@.log 2>&1
+	mv $@.tmp $@
+
+# The routed ECO starts from the routed database that the route stage kept, so that it can be made again on its
+# own, and its result takes the routed database's place ahead of the final stage.
+$(FLOW_BUILD)/eco.def: $(FLOW_BUILD)/eco.stamp
+	cp $(FUNC_SDC) $(FLOW_RESULTS)/func.sdc
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb
+	ECO_INPUT=5_3_routed ECO_OUTPUT=5_4_eco \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	test -f $(FLOW_RESULTS)/5_4_eco.odb
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	SAVE_ODB=$(FLOW_RESULTS)/5_route.odb SAVE_DEF=$@.tmp $(PNR_CMD) flow/save_def.tcl > $@.log 2>&1
 	mv $@.tmp $@
 

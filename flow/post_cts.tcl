@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] hold_causes.tcl]
 source [file join [file dirname [info script]] clock_network.tcl]
+source [file join [file dirname [info script]] case_ports.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -255,6 +256,192 @@ proc tune_macro_clocks {clocks rounds size_rounds} {
   }
 }
 
+# PORT REGISTERS BEHIND CLOCK GATES
+# Port budgets count from the mean clock arrival at a clock's port registers, and each port register has to lie
+# within 32 ps of that mean. A clock gate adds a level, and its registers come late: in run 012 the held request
+# registers, 288 port registers behind two gates, arrived 35.9 ps after the mean. A gate whose port registers
+# lie more than 8 ps from the mean takes its clock from the tree net that brings them nearest, within 40 um.
+proc port_clock_pins {clocks} {
+  set inputs {}
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {[lsearch -exact $clocks $name] < 0 && ![string match scan_* $name] && ![string match *rst_n $name]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [get_ports -filter "direction == output"] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set cells {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $outputs -startpoints_only]] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin ne "" && [get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+      dict set cells [get_full_name $cell] $clock_pin
+    }
+  }
+  return [dict values $cells]
+}
+
+# The clock gate above a register, across the tree's buffers, or an empty string.
+proc gate_above {clock_pin} {
+  set block [ord::get_db_block]
+  set net [[$block findITerm [get_full_name $clock_pin]] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc late_arrival {pin} {
+  get_property $pin arrival_max_rise
+}
+
+# Mean late arrival at each clock's port registers, and at the port registers behind each clock gate.
+proc port_arrivals {pins clock} {
+  set times {}
+  set gates {}
+  foreach pin $pins {
+    set pin_clocks [get_property $pin clocks]
+    if {[llength $pin_clocks] != 1 || [get_full_name [lindex $pin_clocks 0]] ne $clock} {
+      continue
+    }
+    set time [late_arrival $pin]
+    lappend times $time
+    set gate [gate_above $pin]
+    if {$gate ne ""} {
+      dict lappend gates [$gate getName] $time
+    }
+  }
+  if {![llength $times]} {
+    return {}
+  }
+  set means {}
+  dict for {name gate_times} $gates {
+    dict set means $name [expr {[tcl::mathop::+ {*}$gate_times] / [llength $gate_times]}]
+  }
+  list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
+    [tcl::mathfunc::max {*}$times] [llength $times] $means
+}
+
+# A late gate moves to an earlier tap; an early one that no tap serves gets up to three buffers in front of it.
+proc tune_port_gates {clocks} {
+  set block [ord::get_db_block]
+  set pins [port_clock_pins $clocks]
+  foreach clock $clocks {
+    set arrivals [port_arrivals $pins $clock]
+    if {![llength $arrivals]} {
+      continue
+    }
+    lassign $arrivals mean earliest latest count means
+    puts [format "Port registers of %s: %d, mean %.1f, earliest %.1f, latest %.1f ps" $clock $count $mean $earliest $latest]
+    set taps {}
+    foreach net [tree_nets [[$block findBTerm $clock] getNet]] {
+      if {![string match ${clock}_insertion* [$net getName]]} {
+        lappend taps [list $net [late_arrival [net_driver_pin $net]]]
+      }
+    }
+    dict for {name gate_mean} $means {
+      if {abs($gate_mean - $mean) <= 8.0} {
+        continue
+      }
+      set gate [$block findInst $name]
+      set clock_iterm [$gate findITerm CLK]
+      set input_net [$clock_iterm getNet]
+      set now [late_arrival [net_driver_pin $input_net]]
+      lassign [$gate getLocation] x y
+      set best $input_net
+      set best_cost [expr {abs($gate_mean - $mean)}]
+      foreach tap $taps {
+        lassign $tap net time
+        set distance [expr {[distance_to_net $net $x $y] / 1000.0}]
+        if {$distance > 40.0} {
+          continue
+        }
+        set cost [expr {abs($gate_mean + $time - $now - $mean) + 0.1 * $distance}]
+        if {$cost < $best_cost - 3.0} {
+          set best_cost $cost
+          set best $net
+        }
+      }
+      if {$best ne $input_net} {
+        set kept [$gate isDoNotTouch]
+        $gate setDoNotTouch 0
+        $clock_iterm disconnect
+        $clock_iterm connect $best
+        $gate setDoNotTouch $kept
+        puts [format "  gate %-50s at %.1f ps, clock from %s" $name $gate_mean [$best getName]]
+      }
+    }
+    estimate_parasitics -placement
+    for {set round 0} {$round < 3} {incr round} {
+      lassign [port_arrivals $pins $clock] mean earliest latest count means
+      set added 0
+      dict for {name gate_mean} $means {
+        if {$mean - $gate_mean <= 8.0} {
+          continue
+        }
+        set gate [$block findInst $name]
+        set kept [$gate isDoNotTouch]
+        $gate setDoNotTouch 0
+        set delay [insert_buffer -load_pins [get_pins $name/CLK] \
+          -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_gate_delay_[incr ::port_gate_delays] \
+          -net_name port_gate_delay_net_$::port_gate_delays]
+        # The buffer's size is the one that leaves the port registers least apart from their mean.
+        set buffer [sta::sta_to_db_inst $delay]
+        set best_size ""
+        set best_worst 1e30
+        foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+          $buffer swapMaster [[ord::get_db] findMaster $size]
+          estimate_parasitics -placement
+          lassign [port_arrivals $pins $clock] size_mean size_earliest size_latest
+          set worst [expr {max($size_latest - $size_mean, $size_mean - $size_earliest)}]
+          if {$worst < $best_worst} {
+            set best_worst $worst
+            set best_size $size
+          }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best_size]
+        $buffer setDoNotTouch $kept
+        $gate setDoNotTouch $kept
+        puts [format "  gate %-50s at %.1f ps, %s in front, port registers within %.1f ps of their mean" $name \
+          $gate_mean $best_size $best_worst]
+        incr added
+      }
+      if {!$added} {
+        break
+      }
+      detailed_placement
+      estimate_parasitics -placement
+    }
+    lassign [port_arrivals $pins $clock] mean earliest latest count means
+    puts [format "Port registers of %s after tuning: mean %.1f, earliest %.1f, latest %.1f ps" $clock $mean $earliest $latest]
+  }
+}
+set ::port_gate_delays 0
+
 # Macros grouped by clock net, one buffer for both pins where the two ports share a clock. Each starts on the
 # nearest tree net.
 set groups {}
@@ -297,6 +484,7 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 tune_macro_clocks $clocks 2 3
+tune_port_gates $clocks
 
 # TIMING REPAIR
 # Port budgets follow the tree, so the constraints are read again now that it stands.
@@ -306,8 +494,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 keep_clock_network
 
-# Ports held by case analysis, the scan enable among them, get their buffer trees before timing repair.
-source $::env(CASE_PORT_REPAIR_TCL)
+# The scan enable gets its buffer tree before timing repair, with a fifth of the slew limit in hand for the
+# wires still to come.
+repair_held_ports {scan_en 0} placement 20
 detailed_placement
 estimate_parasitics -placement
 
@@ -319,6 +508,7 @@ estimate_parasitics -placement
 
 # Repair and legalizing move registers, so the macro buffers are tuned again and the macro inputs repaired.
 tune_macro_clocks $clocks 1 3
+tune_port_gates $clocks
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 record_hold_buffers $before cts_func

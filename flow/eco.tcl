@@ -1,0 +1,42 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] clock_network.tcl]
+source [file join [file dirname [info script]] case_ports.tcl]
+
+# ROUTED ECO
+# The last setup misses and the scan enable's slew are repaired on the routed database, in func with its own
+# constraints. Fillers come out first and go back in at the end; the changed nets are routed again.
+set ::clock_tree_built 1
+load_design $::env(ECO_INPUT).odb func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+keep_clock_network
+
+remove_fillers
+set ::eco_drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+
+# The scan enable tree is repaired once more on the placement estimate, which read run 012's routed tree as
+# sign-off did (0.41 ns against 0.39 ns at the worst pin), with a tenth of the slew limit in hand, and the
+# changed nets are routed again.
+set cells_before [llength [[ord::get_db_block] getInsts]]
+global_route -start_incremental
+repair_held_ports {scan_en 0} placement 10
+detailed_placement
+global_route -end_incremental
+if {[llength [[ord::get_db_block] getInsts]] != $cells_before} {
+  detailed_route -output_drc $::eco_drc_report -verbose 1
+}
+
+# Setup slack kept in hand, in ps. On run 012's layout the extracted wires read the worst setup slack 18 ps
+# worse than sign-off did.
+set ::eco_setup_margin 0
+source $::env(ROUTED_ECO_TCL)
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+puts "Routed ECO: timing after repair"
+report_tns
+report_wns
+report_worst_slack -min
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
