@@ -500,8 +500,10 @@ repair_held_ports {scan_en 0} placement 20
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+# Setup repair ends with a hold step of its own (34 buffers in run 013), so the count of hold buffers starts
+# ahead of it.
 set before [hold_instance_names]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 estimate_parasitics -placement
