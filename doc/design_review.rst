@@ -168,6 +168,7 @@ Second review
      - A capture mode: test clock on all five ports, scan_en at 0, and none of
        the functional hold exceptions, timed and repaired at every corner.
      - sign-off mode ``capture`` (constraints/lar_router_capture.sdc), timed
-       at every corner, with its own hold repair pass in the flow. In run 007
-       every crossing path met hold in capture; three port registers miss by
-       4.5 ps, listed in signoff/pending
+       at every corner, with its own hold repair pass in the flow. In run 013
+       hold is met in capture at both corners, as in func and shift (worst
+       over all modes +0.7 ps); run 007's three port registers that missed by
+       4.5 ps no longer miss

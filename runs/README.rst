@@ -2,6 +2,8 @@ Runs
 ====
 
 One row per run that decided something; each has a record beside this file.
+``signoff.csv`` is written by the sign-off command (``signoff run
+signoff/lar_router.toml --record``), from run 013 on; it is not edited by hand.
 Slack is the worst at the slow corner in func unless the row says otherwise,
 hold the worst over every mode and corner that the run timed. Overflow is
 global routing's count of tracks over the adjusted capacity; no run had an
@@ -27,6 +29,8 @@ Run    Stage reached         WNS (ps)           TNS (ps)     Hold (ps)     Overf
                                                              capture)                 0 opens
 012    GDS, whole sign-off   -29.4              -95.0        +7.7          n/a        0,           86,126 synth  17,883 cells,
                                                                                       0 opens                    45,404 die
+013    routed ECO, GDS,      +3.9               0            +0.7          n/a        0,           86,126 synth  17,884 cells,
+       whole sign-off                                                                 0 opens                    45,404 die
 =====  ====================  =================  ===========  ============  =========  ===========  ============  =============================
 
 Runs 004 to 006 used the netlist of run 001, before the RTL path fixes, to

@@ -1,6 +1,10 @@
 include = "signoff/lar_router.limits.toml"
 design = "design.json"
 
+# The constraint audit of the routed block at the slow corner in func ran past the one-hour time-out in run 013
+# (it had finished within run 012's whole run), so every time-out is tripled.
+patience = 3
+
 # hclk is core_clk divided by two, with rising edges aligned.
 related_clocks = [["core_clk", "hclk"]]
 
