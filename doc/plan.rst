@@ -321,6 +321,17 @@ every input at every corner, so their clock pins are taken off the register
 tree at a point that clocks them early within the skew window. Clock buffers
 use LVT, with the clock wire estimate set for M5 and M6.
 
+Port budgets count from the mean clock arrival at a clock's port registers,
+and each port register stays within 32 ps of that mean. Registers behind a
+clock gate come a level later, so after the tree a gate whose port registers
+lie over 8 ps from the mean takes an earlier tap, or a buffer in front when it
+is early.
+
+The last setup misses are repaired on the routed database, in a routed ECO
+stage that times extracted wires and routes its changes; the scan enable tree,
+which func holds by case analysis, is repaired with that case analysis lifted,
+behind the tree, after global routing and in the ECO.
+
 Hold buffers must stay under 7% of standard-cell area. Each one is attributed
 to a cause (crossing, macro pin, scan, I/O) by the endpoints it serves, and the
 hold report gives the area per corner, mode and cause. SLVT cells stay at or
