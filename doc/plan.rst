@@ -88,37 +88,37 @@ had a free reserved entry, and the sustained workload turns them into
 Units
 -----
 
-===================  ===========  ====================================================
-Unit                 Domain       Job
-===================  ===========  ====================================================
-rx_framer (x2)       rx_up_clk,   input registers at the pins, burst state, CRC24 in two
-                     rx_dn_clk    stages, writes data words into its crossing FIFO and
-                                  commits at a good end word
-cdc_fifo (x4)        two clocks   128 x 256 from four macros, Gray pointers through
-                                  two-stage synchronizers, reset handshake
-admission            core_clk     resource reservation, reads the upstream FIFO
-classifier           core_clk     two slots a cycle against every range entry (four
-                                  comparators per entry), lowest matching entry wins
-range_table          core_clk     RANGE_ENTRIES entries in flops, written from AHB
-                                  through a staging register and a one-cycle commit
-reorder_window       core_clk     512 sequence records (kind, tag, written) and a
-                                  512-bit ready map in flops
-tag_pool             core_clk     256 tags in two banks of 128 by the tag LSB, age per
-                                  awaiting tag, timeout and quarantine
-engine_if            core_clk     local request queue to the engine, engine results
-                                  into the local result store
-forward_packer       core_clk     forwarded slots of one word into one downstream word
-response_matcher     core_clk     tag lookup, host tag restored, forwarded store write,
-                                  timeout results
-merge                core_clk     head pointer, one advance a cycle, store read, host
-                                  transmit FIFO write
-tx_framer (x2)       tx_clk       bursts of up to 8 words, CRC24 in two stages, output
-                                  registers at the pins, xoff pause
-ahb_regs             hclk         AHB-Lite slave, configuration, range table access,
-                                  counter reads
-event_counters (x3)  rx_up, rx_dn counters of the asynchronous domains, read through a
-                     and tx       request and acknowledge snapshot
-===================  ===========  ====================================================
+===================  ============  ====================================================
+Unit                 Domain        Job
+===================  ============  ====================================================
+rx_framer (x2)       rx_up_clk,    input registers at the pins, burst state, CRC24 in two
+                     rx_dn_clk     stages, writes data words into its crossing FIFO and
+                                   commits at a good end word
+cdc_fifo (x4)        two clocks    128 x 256 from four macros, Gray pointers through
+                                   two-stage synchronizers, reset handshake
+admission            core_clk      resource reservation, reads the upstream FIFO
+classifier           core_clk      two slots a cycle against every range entry (four
+                                   comparators per entry), lowest matching entry wins
+range_table          core_clk      RANGE_ENTRIES entries in flops, written from AHB
+                                   through a staging register and a one-cycle commit
+reorder_window       core_clk      512 sequence records (kind, tag, written) and a
+                                   512-bit ready map in flops
+tag_pool             core_clk      256 tags in two banks of 128 by the tag LSB, age per
+                                   awaiting tag, timeout and quarantine
+engine_if            core_clk      local request queue to the engine, engine results
+                                   into the local result store
+forward_packer       core_clk      forwarded slots of one word into one downstream word
+response_matcher     core_clk      tag lookup, host tag restored, forwarded store write,
+                                   timeout results
+merge                core_clk      head pointer, one advance a cycle, store read, host
+                                   transmit FIFO write
+tx_framer (x2)       tx_clk        bursts of up to 8 words, CRC24 in two stages, output
+                                   registers at the pins, xoff pause
+ahb_regs             hclk          AHB-Lite slave, configuration, range table access,
+                                   counter reads
+event_counters (x3)  rx_up, rx_dn  counters of the asynchronous domains, read through a
+                     and tx        request and acknowledge snapshot
+===================  ============  ====================================================
 
 Two latencies are fixed by the architecture. The head advance (the readiness
 select over 512 entries and the pointer increment) closes in one core cycle,
@@ -139,17 +139,17 @@ pins on the west edge on M4, 218 ps clock to output, 50 ps setup and hold).
 Writes are whole words, so ``wmask_in`` is tied high in the wrapper. The kit's
 simulation model has other ports, so the project has its own.
 
-============================  ===========  ======  ===========  ==========
-Memory                        Organisation Macros  Write clock  Read clock
-============================  ===========  ======  ===========  ==========
-upstream receive FIFO         128 x 256    4       rx_up_clk    core_clk
-downstream receive FIFO       128 x 256    4       rx_dn_clk    core_clk
-host transmit FIFO            128 x 256    4       core_clk     tx_clk
-downstream transmit FIFO      128 x 256    4       core_clk     tx_clk
-tag table                     256 x 64     2       core_clk     core_clk
-local result store            512 x 256    16      core_clk     core_clk
-forwarded result store        256 x 256    8       core_clk     core_clk
-============================  ===========  ======  ===========  ==========
+============================  ============  ======  ===========  ==========
+Memory                        Organisation  Macros  Write clock  Read clock
+============================  ============  ======  ===========  ==========
+upstream receive FIFO         128 x 256     4       rx_up_clk    core_clk
+downstream receive FIFO       128 x 256     4       rx_dn_clk    core_clk
+host transmit FIFO            128 x 256     4       core_clk     tx_clk
+downstream transmit FIFO      128 x 256     4       core_clk     tx_clk
+tag table                     256 x 64      2       core_clk     core_clk
+local result store            512 x 256     16      core_clk     core_clk
+forwarded result store        256 x 256     8       core_clk     core_clk
+============================  ============  ======  ===========  ==========
 
 The tag table's two macros are the two tag banks, so two forwards in one
 cycle always write different macros. The range table is compared in parallel
