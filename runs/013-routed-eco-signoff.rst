@@ -71,7 +71,10 @@ Diagnosis and what follows
 
 - Attribution: the 34 buffers without a cause came from the hold step that the setup repair behind the tree
   runs at its end, before the count of the cts_func pass began (run 010 had 31 such). The count now starts
-  ahead of the setup repair (commit 95124c4); not yet measured on a layout.
+  ahead of the setup repair (commit 95124c4). A clean-checkout CI trial of that commit rebuilt the same
+  layout (11,797 hold buffers, 966.81 um2), and the hold report on it, in func at the slow corner, found every
+  buffer with a cause (``PASS attribution: 11797 hold buffers with a cause in name and record, 0 without``);
+  the other modes and corners were not rerun on it.
 - core_clk skew: the registers alone spread 56.2 ps, and the macro clock pins, taken off 20 ps before the
   register mean, start 24 ps before the earliest register. The latest registers are gated (the engine
   interface's entries and held requests) or sit on a deep leaf of the tree (``u_core.u_range_table.read_select``
