@@ -85,3 +85,10 @@ Diagnosis and what follows
   held) had 121 pins over. Why the tree came out different is not understood, so the margin of the passes is
   not shown to be the cause.
 - Clocks, sdc, constrained, exceptions: to be run again with the longer time-out.
+
+CI trial
+--------
+
+``bash .ci/run`` on a clean checkout of commit 95124c4, with an empty HOME, passed every step
+(``failed steps: none``) in 73 min, beside a sign-off run on the same machine; it rebuilt the flow through the
+routed ECO stage and GDS, and sign-off's macro, grid, routing and slack checks passed on the result.
