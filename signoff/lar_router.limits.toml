@@ -85,3 +85,9 @@ load_ff = 3
 [[goal]]
 figure = "bench_merge_gbps"
 min = 394.0
+
+# Outline fixed at RTL freeze: a 2:1 die of 300.294 x 151.200 um from 62% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 45400.0
+max = 45410.0
