@@ -30,19 +30,24 @@ set_load 3 [all_outputs]
 set_load 5 [get_ports se_* -filter "direction == output"]
 
 # PORT BUDGETS
+# Each clock's reference pin is found once, before the first port delay, because every delay set sends the timer
+# through the whole block again at the next query. Port delays leave the clock arrivals as they are.
 source /opt/signoff/sdc.tcl
+foreach clock {core_clk hclk rx_up_clk rx_dn_clk tx_clk} {
+  set reference($clock) [at_mean_arrival $clock]
+}
 
 # Upstream and downstream receive
-set outside [at_mean_arrival rx_up_clk]
+set outside $reference(rx_up_clk)
 set_input_delay {*}$outside -max 260 [get_ports up_rx_*]
 set_input_delay {*}$outside -min 30 [get_ports up_rx_*]
 
-set outside [at_mean_arrival rx_dn_clk]
+set outside $reference(rx_dn_clk)
 set_input_delay {*}$outside -max 260 [get_ports dn_rx_*]
 set_input_delay {*}$outside -min 30 [get_ports dn_rx_*]
 
 # Upstream and downstream transmit
-set outside [at_mean_arrival tx_clk]
+set outside $reference(tx_clk)
 set transmit_outputs [get_ports {up_tx_* dn_tx_*} -filter "direction == output"]
 set transmit_inputs [get_ports {up_tx_ready dn_tx_ready}]
 set_output_delay {*}$outside -max 260 $transmit_outputs
@@ -51,7 +56,7 @@ set_input_delay {*}$outside -max 260 $transmit_inputs
 set_input_delay {*}$outside -min 30 $transmit_inputs
 
 # Search engine
-set outside [at_mean_arrival core_clk]
+set outside $reference(core_clk)
 set engine_outputs [get_ports se_* -filter "direction == output"]
 set engine_inputs [get_ports se_* -filter "direction == input"]
 set_output_delay {*}$outside -max 350 $engine_outputs
@@ -60,7 +65,7 @@ set_input_delay {*}$outside -max 350 $engine_inputs
 set_input_delay {*}$outside -min 40 $engine_inputs
 
 # AHB-Lite
-set outside [at_mean_arrival hclk]
+set outside $reference(hclk)
 set bus_outputs [get_ports ahb_* -filter "direction == output"]
 set bus_inputs [get_ports ahb_* -filter "direction == input"]
 set_output_delay {*}$outside -max 640 $bus_outputs
@@ -75,7 +80,7 @@ set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk
   hclk rx_up_clk rx_dn_clk tx_clk tx_clk}
 for {set chain 0} {$chain < 16} {incr chain} {
   set clock [lindex $chain_clocks $chain]
-  set outside [at_mean_arrival $clock]
+  set outside $reference($clock)
   set budget [expr {0.2 * [get_property [get_clocks $clock] period]}]
   set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
@@ -84,10 +89,17 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # RESETS AND CROSSINGS
+# Each clock's registers are found once, before any exception, because every exception sends the timer through
+# the clock network again at the next register query, which takes about a minute on this block.
+set domain_clocks {core_clk hclk rx_up_clk rx_dn_clk tx_clk}
+foreach clock $domain_clocks {
+  set ::clock_registers($clock) [all_registers -clock $clock -cells]
+}
+
 # Registers clocked by a clock, whose instance name contains the pattern.
 proc registers_named {clock pattern} {
   set found {}
-  foreach register [all_registers -clock $clock -cells] {
+  foreach register $::clock_registers($clock) {
     if {[string match $pattern [get_full_name $register]]} {
       lappend found $register
     }
@@ -96,9 +108,9 @@ proc registers_named {clock pattern} {
 }
 
 set reset_ports {core_clk core_rst_n hclk hrst_n rx_up_clk rx_up_rst_n rx_dn_clk rx_dn_rst_n tx_clk tx_rst_n}
-foreach destination {core_clk hclk rx_up_clk rx_dn_clk tx_clk} {
+foreach destination $domain_clocks {
   set period [get_property [get_clocks $destination] period]
-  set sources [get_clocks [lsearch -all -inline -not -exact {core_clk hclk rx_up_clk rx_dn_clk tx_clk} $destination]]
+  set sources [get_clocks [lsearch -all -inline -not -exact $domain_clocks $destination]]
 
   set stages [registers_named $destination *reset_first_stage*]
   if {[llength $stages]} {
