@@ -7,6 +7,8 @@ SYNTH_CMD = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # The layout tool takes OpenROAD's command line and Tcl, so it stands in for OpenROAD in the flow's Makefile.
 PNR_TOOL ?= /usr/local/bin/laypnr
 PNR_CMD = $(PNR_TOOL) -no_splash -threads 8 -exit
+# The hand-off views run beside other sessions, at four threads.
+VIEWS_CMD = $(PNR_TOOL) -no_splash -threads 4 -exit
 
 # Pictures and reads of the layout's own database stay with the open tool.
 VIEW_TOOL ?= openroad
