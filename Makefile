@@ -8,7 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 
-.PHONY: help bench mutants model ci picture picture-final signoff macro-lib
+.PHONY: help bench mutants model ci picture picture-final signoff macro-lib views views-check
 
 help:
 	@echo "make ci          what CI runs: function checks, flow to placement, netlist checks, early sign-off, floorplan and scan rules"
@@ -19,8 +19,12 @@ help:
 	@echo "make xcheck      control outputs known after reset, RTL and netlist"
 	@echo "make cts | route | eco | final   later stages of the flow"
 	@echo "make targets     skew and insertion, hold buffers by cause, SLVT share and utilization, TT hold"
+	@echo "make hold-doc RUN=N   doc/hold_report.rst from the final layout of run N, every mode at three corners"
+	@echo "make integration-figures RUN=N   clock insertion and scan chain tables that doc/integration.rst includes"
 	@echo "make synth | floorplan | place"
-	@echo "make signoff     every level from a clean checkout to GDS, then the whole sign-off"
+	@echo "make signoff RUN=N   every level from a clean checkout to GDS, the whole sign-off, the views and the documents"
+	@echo "make views       hand-off views of the final layout: GDS, netlist, LEF, Liberty and SPEF a corner, SDCs, pins"
+	@echo "make views-check read the views back and compare the timing models with the flat block"
 
 # FUNCTION
 bench:
@@ -55,7 +59,8 @@ picture-final: $(FLOW_BUILD)/final.png
 signoff:
 	$(MAKE) synth floorplan place cts route eco final
 	status=0; $(SIGNOFF) run $(CONFIG) || status=1; \
-	  $(MAKE) -k equiv scan-sim xcheck targets || status=1; exit $$status
+	  $(MAKE) -k equiv scan-sim xcheck targets views views-check || status=1; \
+	  $(MAKE) -k hold-doc integration-figures RUN=$(RUN) || status=1; exit $$status
 
 # MACRO LIBERTY FOR SIGN-OFF
 # Sign-off reads a copy of the macro's Liberty without internal power; the early run needs it before the
@@ -95,3 +100,99 @@ tt-hold:
 
 targets-tests:
 	bash tests/cell_report_fails.sh && bash tests/clock_report_fails.sh && bash tests/hold_report_fails.sh && bash tests/tt_hold_fails.sh
+
+# GENERATED DOCUMENTS
+# Each table comes from one session of its own and is made again only when its inputs change. The sessions run two
+# at a time, whatever -j the caller gave. A session whose limits fail still leaves its table with the verdicts in
+# it, while one that stopped early leaves none and the target fails.
+.PHONY: hold-doc integration-figures
+DOC_CORNERS = slow typical fast
+LAYOUT_INPUTS = $(FLOW_RESULTS)/6_final.def $(wildcard $(FLOW_RESULTS)/6_final.spef)
+HOLD_TABLES = $(foreach mode,$(REPORT_MODES),$(foreach corner,$(DOC_CORNERS),$(TARGETS_BUILD)/hold_report.$(mode).$(corner).tsv))
+FIGURES_BUILD = $(TARGETS_BUILD)/figures
+CLOCK_LOGS = $(foreach mode,func shift,$(foreach corner,$(DOC_CORNERS),$(FIGURES_BUILD)/clock_report.$(mode).$(corner).log))
+need_run = $(if $(RUN),,$(error $@ needs RUN, the run that made the layout, such as RUN=013))
+
+# Sign-off's own extraction, where a sign-off run of this layout left one, so that the tables agree with it.
+SIGNOFF_PARASITICS = build/signoff/lar_router/parasitics
+SPEF_DIR_USED = $(if $(wildcard $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/TT.spef $(SIGNOFF_PARASITICS)/FF.spef),$(SIGNOFF_PARASITICS))
+SPEF_SETTING = $(if $(SPEF_DIR_USED),SPEF_DIR=$(SPEF_DIR_USED))
+PARASITICS_TEXT = $(if $(SPEF_DIR_USED),sign-off's extracted parasitics of each corner,the flow's extracted parasitics)
+
+define hold_table
+$$(TARGETS_BUILD)/hold_report.$(1).%.tsv: scripts/hold_report.tcl constraints/lar_router_$(1).sdc $$(LAYOUT_INPUTS) \
+    $$(FLOW_RESULTS)/hold_buffers.tsv
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	-@MODE=$(1) CORNER=$$* TARGETS_BUILD=$$(TARGETS_BUILD) $$(SPEF_SETTING) $$(REPORT_CMD) scripts/hold_report.tcl \
+	  > $$(TARGETS_BUILD)/hold_report.$(1).$$*.log 2>&1
+	@grep -E '^(PASS|FAIL|hold_report) ' $$(TARGETS_BUILD)/hold_report.$(1).$$*.log
+	@test -s $$@ || { echo "no table in $$@"; exit 1; }
+endef
+$(foreach mode,$(REPORT_MODES),$(eval $(call hold_table,$(mode))))
+
+hold-doc:
+	$(need_run)
+	@$(MAKE) --no-print-directory -j2 $(HOLD_TABLES)
+	python3 scripts/hold_doc.py --run $(RUN) --layout $(FLOW_RESULTS)/6_final.def --output doc/hold_report.rst \
+	  --parasitics "$(PARASITICS_TEXT)" \
+	  $(HOLD_TABLES)
+
+define clock_log
+$$(FIGURES_BUILD)/clock_report.$(1).%.log: scripts/clock_report.tcl constraints/lar_router_$(1).sdc $$(LAYOUT_INPUTS)
+	@mkdir -p $$(@D)
+	-@MODE=$(1) CORNER=$$* TARGETS_BUILD=$$(TARGETS_BUILD) $$(SPEF_SETTING) $$(REPORT_CMD) scripts/clock_report.tcl > $$@.tmp 2>&1
+	@grep -q '^Clock trees, mode' $$@.tmp && grep -q '^clock_report ' $$@.tmp || \
+	  { tail -5 $$@.tmp; echo "clock_report $(1) $$* stopped early"; exit 1; }
+	@mv $$@.tmp $$@
+endef
+$(foreach mode,func shift,$(eval $(call clock_log,$(mode))))
+
+$(FIGURES_BUILD)/scan_chains.txt: $(FLOW_RESULTS)/6_final.v tests/scan_chains.sh
+	@mkdir -p $(@D)
+	bash tests/scan_chains.sh $< 2> $@.tmp > /dev/null
+	mv $@.tmp $@
+
+integration-figures:
+	$(need_run)
+	@$(MAKE) --no-print-directory -j2 $(CLOCK_LOGS) $(FIGURES_BUILD)/scan_chains.txt
+	python3 scripts/integration_figures.py --run $(RUN) --layout $(FLOW_RESULTS)/6_final.def \
+	  --scan $(FIGURES_BUILD)/scan_chains.txt --clock-output doc/clock_insertion.rst \
+	  --scan-output doc/scan_chains.rst $(CLOCK_LOGS)
+
+# HAND-OFF VIEWS
+# The views for chip integration, written from the final database into $(VIEWS). The router writes the LEF,
+# the pin order and, one corner a session, the parasitics and the timing model.
+VIEWS = $(FLOW_BUILD)/views
+VIEWS_CHECK = $(VIEWS)-check
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift capture
+VIEWS_ORIGIN = commit $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+
+views:
+	@mkdir -p $(VIEWS)/log
+	rm -f $(VIEWS)/lar_router* $(VIEWS)/SHA256SUMS
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/lar_router.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/lar_router.v
+	cp $(foreach mode,$(VIEW_MODES),constraints/lar_router_$(mode).sdc) $(VIEWS)/
+	@for mode in $(VIEW_MODES); do if [ -f $(FLOW_RESULTS)/$$mode.sdc ] && \
+	  ! cmp -s constraints/lar_router_$$mode.sdc $(FLOW_RESULTS)/$$mode.sdc; then \
+	  echo "Views: note, constraints/lar_router_$$mode.sdc differs from the copy that the flow used"; fi; done
+	@VIEWS=$(VIEWS) VIEWS_ORIGIN="$(VIEWS_ORIGIN)" $(VIEWS_CMD) flow/views_layout.tcl > $(VIEWS)/log/layout.log 2>&1 \
+	  || { tail -20 $(VIEWS)/log/layout.log; exit 1; }; grep "^Views:" $(VIEWS)/log/layout.log
+	@for corner in $(VIEW_CORNERS); do log=$(VIEWS)/log/$$corner.log; \
+	  CORNER=$$corner VIEWS=$(VIEWS) VIEWS_ORIGIN="$(VIEWS_ORIGIN)" $(VIEWS_CMD) flow/views_timing.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; grep "^Views:" $$log; done
+	cd $(VIEWS) && sha256sum lar_router* > SHA256SUMS
+
+# Each part runs in a session of its own and every part runs, whatever an earlier one found.
+views-check:
+	@mkdir -p $(VIEWS_CHECK); status=0; \
+	check() { log=$(VIEWS_CHECK)/$$1.log; shift; \
+	  env "$$@" VIEWS=$(VIEWS) VIEWS_CHECK=$(VIEWS_CHECK) $(VIEWS_CMD) scripts/check_views.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL) " $$log || { echo "FAIL $$log: no result"; status=1; }; }; \
+	check layout PART=layout; \
+	for corner in $(VIEW_CORNERS); do \
+	  check flat_$$corner PART=flat CORNER=$$corner; check model_$$corner PART=model CORNER=$$corner; done; \
+	for mode in $(VIEW_MODES); do check constraints_$$mode PART=constraints MODE=$$mode; done; \
+	echo "views-check: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; exit $$status

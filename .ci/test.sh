@@ -53,6 +53,11 @@ step flow_place make synth floorplan place
 # FLOW THROUGH DETAILED ROUTING
 step flow_route make cts route eco final
 
+# HAND-OFF VIEWS
+step views make views
+step views_check make views-check
+step views_check_fails_on_bad_input bash tests/views_check_fails.sh
+
 # LAYOUT CHECKS OF THE ROUTED BLOCK
 # Sign-off's own checks of the routed layout: an illegal macro, an unconnected supply, an unrouted net or a
 # router marker, or negative slack fails here unless signoff/pending lists it. Unconstrained endpoints and

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+flow_build=${FLOW_BUILD:-build/flow}
+views=$flow_build/views
+bad=$flow_build/views-bad
+rm -rf "$bad" "$bad-check"
+mkdir -p "$bad"
+
+# BAD VIEWS
+# The slow timing model stands in the fast one's place, as a session with both corners loaded can leave it, and
+# the LEF puts up_rx_valid on the south edge. Every other view is the good one.
+for view in "$views"/lar_router*; do
+  [ -f "$view" ] && ln -s "$(realpath "$view")" "$bad/$(basename "$view")"
+done
+if [ ! -f "$views/lar_router_slow.lib" ] || [ ! -f "$views/lar_router.lef" ]; then
+  echo "FAIL: no views in $views to break"
+  exit 1
+fi
+rm "$bad/lar_router_fast.lib" "$bad/lar_router.lef"
+cp "$views/lar_router_slow.lib" "$bad/lar_router_fast.lib"
+sed '/^  PIN up_rx_valid$/,/^  END up_rx_valid$/{s/LAYER M4 ;/LAYER M5 ;/;s/RECT .*/RECT  100.000 0.000 100.024 0.084 ;/}' \
+  "$views/lar_router.lef" > "$bad/lar_router.lef"
+if cmp -s "$views/lar_router.lef" "$bad/lar_router.lef"; then
+  echo "FAIL: up_rx_valid not moved in the LEF"
+  exit 1
+fi
+echo "Bad: the slow model as the fast one, up_rx_valid on the south edge"
+
+# CHECK
+make --no-print-directory views-check FLOW_BUILD="$flow_build" VIEWS="$bad" > "$bad-check.log" 2>&1
+status=$?
+grep -E "^(PASS|FAIL) |^views-check:" "$bad-check.log"
+
+# A crash fails too, so a failure counts only with the check's closing line and the rules that were broken.
+if [ $status -eq 0 ] || ! grep -q "^views-check: FAIL" "$bad-check.log"; then
+  echo "FAIL: the view check passed on the bad views (exit code $status)"
+  exit 1
+fi
+missing=""
+for rule in pin-sides pin-order arcs-upstream-receive-fast driven-fast; do
+  grep -q "^FAIL $rule:" "$bad-check.log" || missing="$missing $rule"
+done
+for rule in lef-pins arcs-upstream-receive-slow driven-slow; do
+  grep -q "^PASS $rule:" "$bad-check.log" || missing="$missing $rule (should pass)"
+done
+if [ -n "$missing" ]; then
+  echo "FAIL: the view check missed:$missing"
+  exit 1
+fi
+echo "PASS: the view check fails on a wrong-corner model and a pin on the wrong edge"
