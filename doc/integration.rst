@@ -1,31 +1,218 @@
 Orvieto-LAR integration notes
 =============================
 
-``lar_router`` is delivered as one hardened block with its GDS, LEF abstract,
-Liberty views, netlist, SPEF, constraints for both modes, pin order and hold
-report. These notes list what the chip top must provide.
+``lar_router`` is delivered as one hardened block with its GDS, the final DEF
+and netlist, the extracted SPEF, the constraints of the func, shift and
+capture modes, and the Orvieto-LAR hold report. The figures below are those of
+the final layout of run 013, the last one routed from the frozen RTL.
+
+These notes give what the chip top must provide and respect. What each port
+and register does is in the Orvieto-LAR interface specification.
+
+Ports
+-----
+
+Every pin is on the die boundary. The link pins are on M4, the others on M5.
+
+==========================================  ===========  ===================================
+Ports                                       Edge         Place
+==========================================  ===========  ===================================
+``up_rx_*``                                 west         north half
+``rx_up_clk``, ``rx_up_rst_n``              west         middle
+``up_tx_*``                                 west         south half
+``dn_rx_*``                                 east         north half
+``rx_dn_clk``, ``rx_dn_rst_n``              east         middle
+``dn_tx_*``                                 east         south half
+``se_*``                                    north        middle 70% of the edge
+``ahb_*``                                   south        west of the centre
+``core_clk``, ``hclk``, ``tx_clk`` and      south        centre
+their resets
+``scan_en``, ``scan_in``, ``scan_out``      south        east of the centre
+==========================================  ===========  ===================================
 
 Clocks
 ------
 
-- core_clk (1.5625 GHz) and hclk (781.25 MHz) must come from one generator
-  with rising edges aligned. The block times them as one synchronous pair, and
-  its hclk tree is balanced to its core_clk tree, so the top must deliver both
-  with the same insertion delay at the block pins.
-- rx_up_clk and rx_dn_clk come from their PCS, tx_clk from the transmit PLL.
-  All three are asynchronous to core_clk inside the block. Their port
-  registers sit next to their pins.
-- Port budgets count from the mean clock arrival at the block's port
-  registers, as for a top that balances its clock to the block.
-- In scan shift one test clock drives all five clock pins together.
+=========  ===========  ===================================================
+Clock      Frequency    Source and relation
+=========  ===========  ===================================================
+core_clk   1.5625 GHz   chip PLL
+hclk       781.25 MHz   core_clk divided by two, rising edges aligned
+rx_up_clk  1.539 GHz    upstream PCS, asynchronous
+rx_dn_clk  1.539 GHz    downstream PCS, asynchronous
+tx_clk     1.539 GHz    transmit PLL, both framers, asynchronous
+=========  ===========  ===================================================
+
+core_clk and hclk must come from one generator with their rising edges
+aligned at the block's pins. The block times them as one synchronous pair
+through its own trees, so the top must not skew one against the other to make
+up for the difference between the two trees. The other three clocks are
+asynchronous to core_clk and to each other inside the block, and their port
+registers sit next to their pins.
+
+The top balances each clock to the block against the insertion delay below,
+taking a tree's mean as the block's latency. The port budgets count from the
+mean arrival at the clock's port registers, which the constraints take from
+the same tree, so an interface register of the top that is clocked earlier or
+later than that mean moves the budget of its paths by the difference.
+
+.. include:: clock_insertion.rst
+
+core_clk's tree spreads 80.3 ps over its sinks at the slow corner, more than
+the plan's 60 ps. Sign-off's check that core_clk's port registers lie within
+32 ps of their mean did not finish on this layout (in run 012 one lay 35.9 ps
+from it). The port paths themselves meet their budgets in sign-off's timing,
+which uses each register's own arrival.
+
+Test clock
+----------
+
+In shift and capture the tester drives one clock, ``test_clk`` at 200 MHz
+(5 ns), into all five clock pins together. The constraints create it on the
+five pins at once, so the block assumes that the five pins switch at the same
+time, within the 8 ps hold uncertainty that the constraints carry. The five
+trees inside the block differ by the spread in the second table above, which
+the hold repair in shift and capture has already covered. The top must add
+nothing to it. Sign-off found +0.7 ps of hold slack at worst in shift and
+capture on run 013, at the fast corner, so any difference between the five
+pins beyond the uncertainty comes straight off a margin that is nearly spent.
 
 Resets
 ------
 
-Each domain has its own active-low reset pin. It may be asserted at any time
-and must last at least 8 cycles of the slower of the clocks on either side of
-each crossing FIFO of that domain, so that the reset handshake sees it. The
-interface specification gives what each reset loses.
+Each domain has its own active-low reset pin (``core_rst_n``, ``hrst_n``,
+``rx_up_rst_n``, ``rx_dn_rst_n``, ``tx_rst_n``). A pin may be asserted and
+released at any time, asynchronously. It is taken through two flip-flops of
+its own clock into a synchronous reset, because the ASAP7 scan flops have no
+asynchronous reset. The clock must therefore run while its reset is
+asserted, or the domain never enters reset.
+
+A reset must last at least 8 cycles of the slower of the two clocks of each
+crossing FIFO that its domain touches, so that the FIFO's reset handshake sees
+it. hrst_n touches no crossing FIFO and must last at least 8 hclk cycles.
+
+At power-up all five resets are asserted with every clock running. The order
+that the testbench verifies, and that we ask of the top, is:
+
+#. Release ``hrst_n`` first.
+#. Write DRAIN, XOFF_LEVEL, TICK_PERIOD and TIMEOUT where the reset values do
+   not suit the system. These registers survive a core reset.
+#. Release the other four resets, in any order.
+#. Program the range table once the core is out of reset, because
+   RANGE_COMMIT and RANGE_LOAD end with ERROR while it is in reset.
+#. Wait until STATUS reads zero (no domain in reset, drain time over) before
+   the host sends traffic.
+
+After that each domain may be reset alone, in mid-traffic. A reset of one side
+of a crossing FIFO flushes both sides. The side entering reset raises a flag
+and holds its Gray pointer, the other side stops, clears its pointer and
+acknowledges, and the side in reset clears its own pointer only after the
+acknowledge and drops its flag at least 6 of its cycles later. This handshake
+needs the clocks of both sides running, so a domain whose neighbour's clock is
+stopped stays stopped at that FIFO until the clock returns.
+
+===============  ==========  ====================================================
+Reset            Clock       Ports take transfers again
+===============  ==========  ====================================================
+``core_rst_n``   core_clk    ``se_rsp_ready`` high from edge 3, requests taken
+                             again DRAIN core cycles later
+``rx_up_rst_n``  rx_up_clk   words taken again from edge 24
+``rx_dn_rst_n``  rx_dn_clk   words taken again from edge 24
+``tx_rst_n``     tx_clk      idle words once both transmit FIFOs are flushed
+``hrst_n``       hclk        a transfer with its address phase at edge 3 or
+                             later is taken
+===============  ==========  ====================================================
+
+Edge 1 is the first edge of the domain's clock that samples the pin high. The
+Orvieto-LAR interface specification (section Resets) gives what each reset
+loses. DRAIN must exceed the longest time that a response from the next
+device or a result from the engine can take.
+
+Port budgets
+------------
+
+The constraints of func give the top's share of every port in ps, counted
+from the mean clock arrival at the port registers of the clock named. For an
+input, max and min are the top's delay from its launching edge to the pin. For
+an output, max is the top's delay from the pin to its register with that
+register's setup, and min the delay less its hold time.
+
+=====================  ==================================  =========  =======  =======  ========  ========
+Interface              Ports                               Clock      In max   In min   Out max   Out min
+=====================  ==================================  =========  =======  =======  ========  ========
+Upstream receive       ``up_rx_*``                         rx_up_clk  260      30
+Downstream receive     ``dn_rx_*``                         rx_dn_clk  260      30
+Transmit, both links   ``up_tx_*``, ``dn_tx_*``            tx_clk     260      30       260       -20
+Search engine          ``se_*``                            core_clk   350      40       350       40
+AHB-Lite               ``ahb_*``                           hclk       640      60       640       60
+Scan, in func          ``scan_in[i]``, ``scan_out[i]``     chain's    20% of   0        20% of    0
+                                                           clock      period            period
+=====================  ==================================  =========  =======  =======  ========  ========
+
+On the transmit interfaces the input figures apply to ``up_tx_ready`` and
+``dn_tx_ready``. An output min of -20 ps means that the block holds its
+transmit outputs at least 20 ps past the clock edge.
+
+In shift and capture every port is timed against the 5 ns test clock. The
+top may take up to 1 ns before an input pin and after an output pin. A
+functional input must not change earlier than 30 ps after the edge, while the
+scan inputs may change at the edge, and the outputs have 0 ps min. Sign-off's
+port checks hold the same limits.
+
+Every input is timed as driven by a BUFx4_ASAP7_75t_R, and every output with a
+3 fF load, 5 fF on the engine outputs. A stronger load or a weaker driver at
+the top takes its difference out of the budgets above.
+
+Scan chains
+-----------
+
+Full scan has 16 chains, each inside one clock domain and never ending on a
+synchronizer's first stage. ``scan_en`` high shifts every chain from
+``scan_in[i]`` to ``scan_out[i]``. In functional operation ``scan_en`` must be
+held low, and ``scan_out`` is then undefined. Each scan output has a buffer of
+its own. The chains were stitched by location, each starting and ending near
+the scan pins on the south edge.
+
+.. include:: scan_chains.rst
+
+Power
+-----
+
+The supply pins are the block's VDD and VSS straps on M7, 14 of each, in the
+gaps between the key-distribution blockages. The block takes 161.1 mW from its
+0.7 V supply on the testbench's sustained workload, about 230 mA (sign-off's
+power check on run 013).
+
+Static IR drop must stay within 3% of the supply on each rail. Sign-off's IR
+check on run 013, static and with ideal supplies at the block's M7 pins,
+measured the block's own drop:
+
+====  =================  ==========================
+Rail  Block's own drop   Left of 3% for the top
+====  =================  ==========================
+VDD   1.47% (10.3 mV)    1.53% (10.7 mV)
+VSS   1.15% (8.0 mV)     1.85% (13.0 mV)
+====  =================  ==========================
+
+Where the chip's 3% is counted from its supply to the cells, the top's own
+drop down to the block's M7 straps must stay within what is left.
+
+The SRAM macros are taken at 2.5 mW each for power and IR, 105 mW for all 42.
+The kit's macro Liberty gives each clock pin 1.345 pJ a transition, about
+8.4 mW a macro, so sign-off reads a copy of that Liberty without internal
+power and adds the stated figure. The power and IR figures above rest on that
+stated figure and are estimates.
+
+Routing over the block
+----------------------
+
+One third of the M7 tracks over the block is kept for the chip's
+key-distribution bus, as 15 vertical M7 routing blockages over the whole
+height of the block, each 104 tracks (6.656 um) wide, every 20.020 um (33.2%
+of the tracks). The block routes nothing inside them, and its M7 straps sit in
+the gaps between them. The block routes signals on M1 to M7, so nothing of the
+top may route on M1 to M6 over the block, nor on M7 outside the blockages.
+The block has nothing on M8 and M9.
 
 Link flow control
 -----------------
@@ -39,23 +226,20 @@ Link flow control
   device.
 - Every response must reach the router within (TIMEOUT - 1) x TICK_PERIOD
   core cycles of its request leaving the router, link time included, or its
-  answer is dropped and the host gets a timeout result. The next device must
-  answer each request at most once: a late duplicate after the tag has been
-  reused would be taken as the answer to the tag's next owner. DRAIN must exceed the longest time that a response or an engine
-  result can take.
+  answer is dropped and the host gets a timeout result.
+- The next device must answer each request at most once. A late duplicate that
+  arrives after its tag has been reused would be taken as the answer to the
+  tag's next owner.
 
-Power
------
+Estimates
+---------
 
-The supply pins are the M7 straps in the block's two thirds of M7. The block's
-own static drop is budgeted at 3% of the supply on each rail; the chip's
-share above the block adds to it, so the top must keep its own drop to the
-block's straps within what the chip's total budget leaves.
+The SRAM macros have a typical Liberty view only, which the constraints use
+at every corner with a 10% derate in place of the 5%. These figures rest on
+it and are estimates:
 
-Routing over the block
-----------------------
-
-One third of the M7 tracks over the block is free for the chip's
-key-distribution bus: vertical M7 routing blockages spread evenly across the
-block mark where the block routes nothing. Nothing of the top may route on M1
-to M6 over the block.
+- the arrival at the macro clock pins in the clock table, through the pins'
+  capacitance, at the slow and fast corners
+- every setup and hold slack of a path that starts or ends at a macro, and
+  the macro-pin hold buffers of the hold report
+- the power and IR figures, which take the stated 2.5 mW a macro

@@ -9,14 +9,19 @@ set mode [from_environment MODE func]
 set corner [from_environment CORNER fast]
 set work [from_environment TARGETS_BUILD build/targets]
 set area_limit [from_environment HOLD_AREA_LIMIT 7.0]
+set margin [from_environment HOLD_SLACK_MARGIN 10.0]
 set causes {crossing macro scan io register}
+set table $work/hold_report.$mode.$corner.tsv
+file delete -force $table
 set passes {cts_func shift capture global_route grt_shift grt_capture}
 
 # REPORTING
 # A limit that cannot be evaluated fails.
 set failures 0
+set verdicts {}
 proc limit {name passed figure} {
   puts "[expr {$passed ? "PASS" : "FAIL"}] $name: $figure"
+  dict set ::verdicts $name [expr {$passed ? "PASS" : "FAIL"}]
   if {!$passed} {
     incr ::failures
   }
@@ -112,6 +117,7 @@ close $channel
 # cause is the one in its name, which must agree with the record.
 set cell_area 0.0
 set buffers {}
+set sizes {}
 set unattributed {}
 set unattributed_area 0.0
 foreach cause $causes {
@@ -131,6 +137,7 @@ foreach inst [$block getInsts] {
   if {![string match hold* $name]} {
     continue
   }
+  dict set sizes $name [list [$master getName] $size]
   if {![regexp "^hold_(.+)_([join $causes |])_\[0-9\]+\$" $name -> pass cause] || ![dict exists $recorded $name] ||
       [lindex [dict get $recorded $name] 1] ne $cause || $pass ni $passes} {
     lappend unattributed $name
@@ -182,34 +189,84 @@ set_propagated_clock [all_clocks]
 read_spef $spef
 
 # SLACK BY CAUSE
-# The worst hold slack through a buffer's output is that of the worst path that it serves.
-puts "Hold slack through the buffers, mode $mode, corner $corner (ps)"
-puts [format "%-10s %8s %8s %8s  %s" Cause Buffers Worst "Below 0" "Worst buffer"]
+# The worst hold slack through a buffer's output is that of the worst path that it serves. A buffer is needed here
+# when that slack less its own delay, rise or fall, is under the repair's margin, so that a repair in this mode and
+# corner would put it back. A buffer with a slack but no arrival at its input has no delay and is counted as needed.
+set timing {}
+set no_delay 0
+foreach name [concat [lmap buffer $buffers {lindex $buffer 0}] $unattributed] {
+  set output [get_pins $name/Y]
+  set input [get_pins $name/A]
+  set slack ""
+  set delay ""
+  set needed 0
+  foreach edge {rise fall} {
+    set edge_slack [get_property $output slack_min_$edge]
+    if {$edge_slack eq "" || abs($edge_slack) > 1e6} {
+      continue
+    }
+    set late [get_property $output arrival_min_$edge]
+    set early [get_property $input arrival_min_$edge]
+    set edge_delay ""
+    if {$late ne "" && $early ne "" && abs($late) < 1e6 && abs($early) < 1e6} {
+      set edge_delay [expr {$late - $early}]
+    }
+    if {$slack eq "" || $edge_slack < $slack} {
+      set slack $edge_slack
+      set delay $edge_delay
+    }
+    if {$edge_delay eq "" || $edge_slack - $edge_delay < $margin} {
+      set needed 1
+    }
+  }
+  if {$slack ne "" && $delay eq ""} {
+    incr no_delay
+  }
+  dict set timing $name [list $slack $delay $needed]
+}
+if {$no_delay} {
+  puts "$no_delay hold buffers with a slack but no input arrival, counted as needed"
+}
+
+puts "Hold slack through the buffers, mode $mode, corner $corner (ps), needed within a $margin ps margin"
+puts [format "%-10s %8s %8s %8s %8s %9s  %s" Cause Buffers Worst "Below 0" Needed "Area" "Worst buffer"]
 foreach cause $causes {
   set worst ""
   set worst_name ""
   set failing 0
   set timed 0
+  set needed_count 0
+  set needed_area 0.0
   foreach buffer $buffers {
     lassign $buffer name pass buffer_cause
     if {$buffer_cause ne $cause} {
       continue
     }
-    set slack [get_property [get_pins $name/Y] slack_min]
-    if {$slack eq "" || abs($slack) > 1e6} {
+    lassign [dict get $timing $name] slack delay needed
+    if {$slack eq ""} {
       continue
     }
     incr timed
     incr failing [expr {$slack < 0}]
+    if {$needed} {
+      incr needed_count
+      set needed_area [expr {$needed_area + [lindex [dict get $sizes $name] 1]}]
+    }
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
       set worst_name $name
     }
   }
-  puts [format "%-10s %8d %8s %8d  %s" $cause $timed [expr {$worst eq "" ? "-" : [format %.1f $worst]}] $failing \
-    $worst_name]
+  puts [format "%-10s %8d %8s %8d %8d %9.2f  %s" $cause $timed [expr {$worst eq "" ? "-" : [format %.1f $worst]}] \
+    $failing $needed_count $needed_area $worst_name]
 }
 report_worst_slack -min -digits 1
+set worst_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set worst_endpoint ""
+set paths [find_timing_paths -path_delay min -group_path_count 1]
+if {[llength $paths]} {
+  set worst_endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+}
 
 # LIMITS
 if {[llength $unattributed]} {
@@ -221,4 +278,28 @@ limit attribution [expr {[llength $buffers] > 0 && ![llength $unattributed]}] [f
 set share [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : 100.0}]
 limit hold-area [expr {$cell_area > 0 && $share < $area_limit}] \
   [format "%.2f%% of standard-cell area (under %s%%)" $share $area_limit]
+
+# TABLE
+# One row a buffer, with the session's figures and verdicts as comment lines ahead of the header. It is written
+# only here, so a session that stopped early leaves none.
+set channel [open $table.[pid] w]
+foreach {key value} [list mode $mode corner $corner layout $layout layout_mtime [file mtime $layout] \
+    parasitics $spef margin_ps $margin standard_cell_area_um2 [format %.4f $cell_area] \
+    worst_slack_ps [expr {abs($worst_slack) < 1e6 ? [format %.2f $worst_slack] : "-"}] worst_endpoint $worst_endpoint] {
+  puts $channel "# $key\t$value"
+}
+dict for {name verdict} $verdicts {
+  puts $channel "# limit_$name\t$verdict"
+}
+puts $channel [join {instance cell area_um2 pass cause slack_ps delay_ps needed} \t]
+foreach buffer [concat $buffers [lmap name $unattributed {list $name none none}]] {
+  lassign $buffer name pass cause
+  lassign [dict get $sizes $name] cell size
+  lassign [dict get $timing $name] slack delay needed
+  puts $channel [join [list $name $cell [format %.6f $size] $pass $cause \
+    [expr {$slack eq "" ? "-" : [format %.2f $slack]}] [expr {$delay eq "" ? "-" : [format %.2f $delay]}] $needed] \t]
+}
+close $channel
+file rename -force $table.[pid] $table
+puts "Table: $table"
 finish
