@@ -46,7 +46,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # In func the scan ports only need a bound; in shift and capture every port is
 # timed against the 5 ns test clock. A functional input there changes no
 # earlier than 30 ps after the edge, the least hold budget of the functional
-# interfaces; the scan inputs may change at the edge.
+# interfaces; the scan inputs may change at the edge. The first entry that
+# matches a port binds, so the scan entry stands ahead of the catch-all.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
@@ -54,15 +55,15 @@ input_pct = [0, 20]
 output_pct = [0, 20]
 
 [[timing.port]]
-name = "*"
-modes = ["shift", "capture"]
-input_ns = [0.03, 1.0]
-output_ns = [0.0, 1.0]
-
-[[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.03, 1.0]
 output_ns = [0.0, 1.0]
 
 # CAPTURE CLOCK
