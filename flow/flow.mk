@@ -124,5 +124,5 @@ $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.stamp
 	tclsh flow/macro_lib.tcl $(MACRO_LIB) $(FLOW_BUILD)/macro/fakeregfile_128x64.lib
 	cp $(FLOW_RESULTS)/6_final.def $@.tmp
 	QT_QPA_PLATFORM=offscreen PLACE_DEF=$@.tmp PICTURE=$(FLOW_BUILD)/final.png $(VIEW_TOOL) -no_splash -exit \
-	  flow/picture.tcl > $(FLOW_BUILD)/final.png.log 2>&1
+	  flow/picture_final.tcl > $(FLOW_BUILD)/final.png.log 2>&1
 	mv $@.tmp $@

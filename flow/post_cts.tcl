@@ -15,14 +15,20 @@ proc arrival {pin} {
   expr {($late + $early) / 2.0}
 }
 
+# Late arrival at the slow corner. The macro buffers drive long wires, whose delay scales less from the fast to
+# the slow corner than a buffer's, so they are tuned on the slow corner, where the skew is largest.
+proc late_arrival {pin} {
+  get_property $pin arrival_max_rise
+}
+
 # Mean, earliest and latest arrival over the registers of a clock, macros left out.
-proc register_arrivals {clock} {
+proc register_arrivals {clock {measure arrival}} {
   set times {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
       continue
     }
-    lappend times [arrival $pin]
+    lappend times [$measure $pin]
   }
   list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
     [tcl::mathfunc::max {*}$times]
@@ -126,13 +132,50 @@ proc distance_to_net {net x y} {
   return $best
 }
 
-# Buffer sizes with their delay into two macro clock pins, relative to BUFx4. Larger ones load the tree too much.
-set ::macro_buffer_sizes {BUFx2_ASAP7_75t_L 1.6 BUFx3_ASAP7_75t_L 1.25 BUFx4_ASAP7_75t_L 1.0 BUFx6f_ASAP7_75t_L 0.8}
+# A macro buffer stands beside the tree net that it taps, so that the long wire to the macro hangs on the macro
+# buffer and not on the tree: with the buffers at the macros (run 013) the wires slowed whole branches, and the
+# registers went from 18 to 49 ps apart.
+proc place_beside_net {buffer net x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_distance 1e30
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $buffer} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $ix $iy]
+    }
+  }
+  if {$best eq ""} {
+    return
+  }
+  lassign $best ix iy
+  set step [expr {round(1.0 * $dbu)}]
+  set bx [expr {$ix + ($x > $ix ? $step : ($x < $ix ? -$step : 0))}]
+  $buffer setLocation $bx $iy
+  $buffer setPlacementStatus PLACED
+}
+
+# Location of a macro's first clock pin.
+proc macro_pin_location {inst_name pin} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set box [[$inst findITerm $pin] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Buffer sizes with their delay into two macro clock pins, relative to BUFx4. The larger ones serve macros far
+# from any tap of the right arrival.
+set ::macro_buffer_sizes {BUFx2_ASAP7_75t_L 1.6 BUFx3_ASAP7_75t_L 1.25 BUFx4_ASAP7_75t_L 1.0 BUFx6f_ASAP7_75t_L 0.8
+  BUFx8_ASAP7_75t_L 0.7 BUFx12f_ASAP7_75t_L 0.6}
 
 proc macro_aims {clocks} {
   set aims {}
   foreach clock $clocks {
-    lassign [register_arrivals $clock] mean earliest latest
+    lassign [register_arrivals $clock late_arrival] mean earliest latest
     dict set aims $clock [expr {$mean - 20.0}]
   }
   return $aims
@@ -148,15 +191,12 @@ proc tune_macro_clocks {clocks rounds size_rounds} {
     foreach clock $clocks {
       set root [[$block findBTerm $clock] getNet]
       set list {}
-      # Nets of weak tree buffers take a tap only close by, because a long wire to a macro buffer slows their
-      # own registers.
       foreach net [tree_nets $root] {
         if {$net eq $root || [string match ${clock}_insertion* [$net getName]]} {
           continue
         }
         set driver [net_driver_pin $net]
-        set strong [regexp {BUFx(8|12f|16f)_} [get_property [get_cells -of_objects $driver] ref_name]]
-        lappend list [list $net [arrival $driver] $strong]
+        lappend list [list $net [late_arrival $driver]]
 
       }
       dict set taps $clock $list
@@ -167,19 +207,19 @@ proc tune_macro_clocks {clocks rounds size_rounds} {
       set buffer [$block findInst $name]
       set input_net [[$buffer findITerm A] getNet]
       set size [[$buffer getMaster] getName]
-      set now [arrival [get_pins $inst_name/[lindex $pins 0]]]
-      set delay [expr {$now - [arrival [net_driver_pin $input_net]]}]
+      set now [late_arrival [get_pins $inst_name/[lindex $pins 0]]]
+      set delay [expr {$now - [late_arrival [net_driver_pin $input_net]]}]
       set unit [expr {$delay / [dict get $::macro_buffer_sizes $size]}]
-      lassign [$buffer getLocation] x y
+      lassign [macro_pin_location $inst_name [lindex $pins 0]] x y
       set aim [dict get $aims $clock]
       set best_cost 1e30
       foreach tap [dict get $taps $clock] {
-        lassign $tap net time strong
+        lassign $tap net time
         if {$round >= $rounds && $net ne $input_net} {
           continue
         }
         set distance [expr {[distance_to_net $net $x $y] / 1000.0}]
-        if {($distance > 60.0 || (!$strong && $distance > 15.0)) && $net ne $input_net} {
+        if {$distance > 80.0 && $net ne $input_net} {
           continue
         }
         dict for {candidate factor} $::macro_buffer_sizes {
@@ -199,6 +239,7 @@ proc tune_macro_clocks {clocks rounds size_rounds} {
       if {$net ne $input_net} {
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $net
+        place_beside_net $buffer $net $x $y
         incr moved
       }
       if {$candidate ne $size} {
@@ -215,7 +256,7 @@ proc tune_macro_clocks {clocks rounds size_rounds} {
     if {$round == $rounds + $size_rounds - 2} {
       foreach entry $::macro_buffers {
         lassign $entry name clock inst_name pins
-        if {[arrival [get_pins $inst_name/[lindex $pins 0]]] < [dict get $aims $clock] - 10.0} {
+        if {[late_arrival [get_pins $inst_name/[lindex $pins 0]]] < [dict get $aims $clock] - 10.0} {
           set buffer [$block findInst $name]
           set kept [$buffer isDoNotTouch]
           $buffer setDoNotTouch 0
@@ -235,7 +276,7 @@ proc tune_macro_clocks {clocks rounds size_rounds} {
     set buffer [$block findInst $name]
     set input_net [[$buffer findITerm A] getNet]
     puts [format "  %-18s %-10s %-45s tap %-28s %6.1f %-20s pin %6.1f aim %6.1f" $name $clock $inst_name [$input_net getName] \
-      [arrival [net_driver_pin $input_net]] [[$buffer getMaster] getName] [arrival [get_pins $inst_name/[lindex $pins 0]]] [dict get $aims $clock]]
+      [late_arrival [net_driver_pin $input_net]] [[$buffer getMaster] getName] [late_arrival [get_pins $inst_name/[lindex $pins 0]]] [dict get $aims $clock]]
   }
 
   puts "Macro clock pins: clock, aim, earliest and latest arrival (ps)"
@@ -245,7 +286,7 @@ proc tune_macro_clocks {clocks rounds size_rounds} {
       lassign $entry name macro_clock inst_name pins
       if {$macro_clock eq $clock} {
         foreach pin $pins {
-          lappend times [arrival [get_pins $inst_name/$pin]]
+          lappend times [late_arrival [get_pins $inst_name/$pin]]
         }
       }
     }
@@ -313,10 +354,6 @@ proc gate_above {clock_pin} {
     set net [[$driver findITerm A] getNet]
   }
   return ""
-}
-
-proc late_arrival {pin} {
-  get_property $pin arrival_max_rise
 }
 
 # Mean late arrival at each clock's port registers, and at the port registers behind each clock gate.
@@ -468,9 +505,7 @@ dict for {key pins} $groups {
   }
   set name clock_macro_[incr index]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] $name]
-  set side [expr {[$inst getOrient] eq "R0" ? -1 : 1}]
-  $buffer setLocation [expr {$x + $side * round(1.5 * $dbu)}] $y
-  $buffer setPlacementStatus PLACED
+  place_beside_net $buffer $nearest $x $y
   [$buffer findITerm A] connect $nearest
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
@@ -484,7 +519,9 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 tune_macro_clocks $clocks 2 3
+report_trees $clocks "with the macro buffers"
 tune_port_gates $clocks
+report_trees $clocks "with the port gates tuned"
 
 # TIMING REPAIR
 # Port budgets follow the tree, so the constraints are read again now that it stands.
@@ -499,6 +536,7 @@ keep_clock_network
 repair_held_ports {scan_en 0} placement 20
 detailed_placement
 estimate_parasitics -placement
+report_trees $clocks "with the scan enable repaired"
 
 # Setup repair ends with a hold step of its own (34 buffers in run 013), so the count of hold buffers starts
 # ahead of it.
@@ -507,6 +545,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 estimate_parasitics -placement
+report_trees $clocks "after setup and hold repair"
 
 # Repair and legalizing move registers, so the macro buffers are tuned again and the macro inputs repaired.
 tune_macro_clocks $clocks 1 3
