@@ -149,6 +149,7 @@ package lar_ref_pkg;
     bit         response_may_lose [$];
 
     bit         done;
+    bit         timed_out;    // ended with the router's timeout result
     bit         lost;
     bit         flushed;      // dropped from the downstream transmit FIFO by a tx reset
     longint     result_cycle;
@@ -759,6 +760,7 @@ package lar_ref_pkg;
       r.result_cycle = now;
       if (source == 4) begin
         r.kind = KIND_FORWARD;
+        r.timed_out = 1;
         timeouts_seen++;
       end else if (source == int'(KIND_REJECTED) || source == int'(KIND_NO_MATCH)) begin
         r.kind = source;

@@ -50,7 +50,10 @@ module lar_router_tb;
   logic rx_dn_clk = 0;
   logic tx_clk = 0;
   bit rx_dn_clock_stopped = 0;
+  bit core_clock_stopped = 0;
 
+  // A stop holds core_clk low and hclk at its level, as a stop of their common
+  // generator would, so that their rising edges stay aligned.
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
     forever begin
@@ -59,6 +62,7 @@ module lar_router_tb;
       hclk = ~hclk;
       #(core_period_ns / 2);
       core_clk = 0;
+      if (core_clock_stopped) wait (!core_clock_stopped);
     end
   end
 
@@ -1088,6 +1092,43 @@ module lar_router_tb;
     device_q.push_back(w);
   endtask
 
+  // With the core clock stopped nothing reads the downstream receive FIFO, so
+  // fifteen bursts of 8 leave 8 of its 128 entries free. A bad burst of 8 still
+  // starts there, and the burst right behind its end word starts on the entries
+  // that the bad burst gives back. The next burst finds none free and is
+  // dropped. No tag awaits a response here.
+  task automatic downstream_fifo_full();
+    word_t data[$];
+    link_word_t w;
+    realtime stopped_at;
+    wait_quiet("before the core clock stop", 20000);
+    device_pause = 1;
+    core_clock_stopped = 1;
+    stopped_at = $realtime;
+    repeat (8) @(posedge rx_dn_clk);
+    device_unknown_flood(15 * BURST_MAX);
+    device_script_burst(1, BURST_MAX);
+    device_unknown_flood(BURST_MAX);
+    data.push_back(device_response(-1, 8'($urandom())));
+    w = link_word(1, control_word(CTRL_START, 0, 0));
+    w.tally_name = "DN_RX_TOTAL";
+    w.tally_low = 1;
+    w.tally_high = 1;
+    device_q.push_back(w);
+    device_q.push_back(link_word(0, data[0]));
+    w = link_word(1, control_word(CTRL_END, 0, crc24(data)));
+    w.tally_name = "DN_RX_DROPPED";
+    w.tally_low = 1;
+    w.tally_high = 1;
+    device_q.push_back(w);
+    while (device_q.size() > 0) @(posedge rx_dn_clk);
+    repeat (8) @(posedge rx_dn_clk);
+    core_clock_stopped = 0;
+    $display("core clock stopped for %0.1f ns", $realtime - stopped_at);
+    device_pause = 0;
+    wait_quiet("downstream receive FIFO full", 20000);
+  endtask
+
   task automatic device_stray(bit end_word);
     link_word_t w;
     if (end_word) w = link_word(1, control_word(CTRL_END, 0, 24'($urandom())));
@@ -1496,6 +1537,9 @@ module lar_router_tb;
     device_corrupt_pct = 0;
     settle("bursts", 40000);
     check_counters();
+
+    downstream_fifo_full();
+    check_counters();
     pass();
   endtask
 
@@ -1889,6 +1933,81 @@ module lar_router_tb;
       bench_fail($sformatf("timeout result %0d core cycles after the request with TIMEOUT %0d and TICK_PERIOD %0d", elapsed, ticks, period));
   endtask
 
+  // With dn_tx_ready held low no forward leaves the downstream transmit FIFO,
+  // so no timed-out tag can be released and none is given out twice. Almost
+  // every tag is taken while the timeout is off, by forwards ending with one
+  // local request, which reaches the engine only after all of them are
+  // classified. The timeout is then switched on, and once every age has surely
+  // reached TIMEOUT each tag value is answered twice, lowest first, while the
+  // router still works through the timeouts. All these answers must be
+  // dropped and every forward must end as a timeout.
+  task automatic timeout_with_link_held(int ticks, int period);
+    int words = 128;
+    int first, marker, waited;
+    longint forwards_before;
+    word_t data[$];
+    int ids[$];
+    link_word_t w;
+    set_timeout(0, period);
+    wait_core(4);
+    device_ready_block = 1;
+    device_hold_all = 1;
+    mix_local = 0;
+    mix_forward = 100;
+    mix_reject = 0;
+    mix_empty = 0;
+    for (int i = 0; i < 2 * words - 1; i++) dbid_queue.push_back(pick_dbid(1));
+    dbid_queue.push_back(pick_dbid(0));
+    first = model.requests.size();
+    marker = first + 2 * words - 1;
+    forwards_before = dn_forwards_seen;
+    host_traffic(words / BURST_MAX, BURST_MAX, BURST_MAX);
+    waited = 0;
+    while (!model.requests[marker].seen_local) begin
+      wait_core(4);
+      waited += 4;
+      if (waited > 4000) bench_fail("the local request behind the held forwards never reached the engine");
+    end
+    set_timeout(ticks, period);
+    wait_core(ticks * period + 16);
+
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      for (int t = 0; t < TAGS; t++) begin
+        data.push_back(device_response(-1, 8'(t)));
+        ids.push_back(-1);
+        if (data.size() == BURST_MAX || t == TAGS - 1) begin
+          device_q.push_back(link_word(1, control_word(CTRL_START, 0, 0)));
+          foreach (data[k]) device_q.push_back(link_word(0, data[k]));
+          w = link_word(1, control_word(CTRL_END, 0, crc24(data)));
+          w.responses = device_burst_data.size() + 1;
+          device_burst_data.push_back(data);
+          device_burst_ids.push_back(ids);
+          device_q.push_back(w);
+          data.delete();
+          ids.delete();
+        end
+      end
+    end
+    while (device_q.size() > 0) @(posedge rx_dn_clk);
+    wait_core(64);
+
+    device_ready_block = 0;
+    waited = 0;
+    while (dn_forwards_seen - forwards_before < 2 * words - 1) begin
+      wait_core(16);
+      waited += 16;
+      if (waited > 4000) bench_fail("held forwards do not reach the next device");
+    end
+    device_pending.delete();
+    device_hold_all = 0;
+    wait_quiet("timeouts with the downstream link held", 20000);
+    for (int id = first; id < marker; id++) begin
+      if (!model.requests[id].timed_out)
+        bench_fail($sformatf("request %0d (router tag %0d) did not end as a timeout although its tag was answered only after TIMEOUT %0d x TICK_PERIOD %0d",
+                             id, model.requests[id].router_tag, ticks, period));
+    end
+  endtask
+
   task automatic device_unknown_flood(int count);
     while (count > 0) begin
       word_t data[$];
@@ -1987,6 +2106,14 @@ module lar_router_tb;
     device_unknown_flood(300);
     wait_quiet("unknown responses", 4000);
     check_counters();
+
+    // every tag timed out while the downstream link is held, then answered
+    timeout_with_link_held(15, 1);
+    set_timeout(5, 40);
+    mix_local = 20;
+    mix_forward = 70;
+    mix_reject = 10;
+    mix_empty = 3;
 
     // answers near the timeout
     device_delay_min = 150;
