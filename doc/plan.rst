@@ -318,8 +318,12 @@ one insertion target so that in ``shift`` the paths between domains see no
 more than the skew inside one. hclk is balanced to core_clk. The tx_clk tree
 runs from the south pin to both framers. The macros need 50 ps of hold on
 every input at every corner, so their clock pins are taken off the register
-tree at a point that clocks them early within the skew window. Clock buffers
-use LVT, with the clock wire estimate set for M5 and M6.
+tree at a point that clocks them early within the skew window, 20 ps before the
+register mean at the slow corner. Each macro gets a buffer of its own, which
+stands beside the tree net that it taps, so that the long wire to the macro
+hangs on that buffer and not on the tree: a buffer placed at its macro loaded
+the tapped net with the whole wire and spread the registers from 18 to 49 ps.
+Clock buffers use LVT, with the clock wire estimate set for M5 and M6.
 
 Port budgets count from the mean clock arrival at a clock's port registers,
 and each port register stays within 32 ps of that mean. Registers behind a

@@ -262,16 +262,16 @@ proc compare {results flat column tolerance} {
       continue
     }
     set slack [lindex $result $column]
-    set reference [lindex [dict get $flat $key] [expr {$column - 3}]]
-    if {$slack eq "-" && $reference eq "-"} {
+    set flat_figure [lindex [dict get $flat $key] [expr {$column - 3}]]
+    if {$slack eq "-" && $flat_figure eq "-"} {
       continue
     }
-    if {$slack eq "-" || $reference eq "-"} {
+    if {$slack eq "-" || $flat_figure eq "-"} {
       lappend problems "[join $key] timed in one only"
       continue
     }
     incr compared
-    set difference [expr {$slack - $reference}]
+    set difference [expr {$slack - $flat_figure}]
     if {abs($difference) > abs($largest)} {
       set largest $difference
       set where [join $key]
@@ -583,9 +583,9 @@ model {
   puts [format "%-20s %-18s %-6s %9s %9s %14s %14s" Interface Port Check Flat Model "Flat, driven" "Model, driven"]
   foreach result $results {
     lassign $result interface port check alone driven
-    set reference [expr {[dict exists $flat [list $port $check]] ? [dict get $flat [list $port $check]] : {? ?}}]
-    puts [format "%-20s %-18s %-6s %9s %9s %14s %14s" $interface $port $check [lindex $reference 0] $alone \
-      [lindex $reference 1] $driven]
+    set flat_figure [expr {[dict exists $flat [list $port $check]] ? [dict get $flat [list $port $check]] : {? ?}}]
+    puts [format "%-20s %-18s %-6s %9s %9s %14s %14s" $interface $port $check [lindex $flat_figure 0] $alone \
+      [lindex $flat_figure 1] $driven]
   }
   foreach {interface patterns clock} $interfaces {
     lassign [compare [lsearch -all -inline -index 0 $results $interface] $flat 3 $arc_tolerance] \
