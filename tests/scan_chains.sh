@@ -22,7 +22,7 @@ for match in cells:
         driver[pins.get("QN")] = ("flop", name, pins.get("SI"))
     elif re.match(r"(BUF|HB\dx)", kind):
         driver[pins.get("Y")] = ("buffer", name, pins.get("A"))
-    elif kind.startswith("INV"):
+    elif kind.startswith(("INV", "CKINV")):
         driver[pins.get("Y")] = ("inverter", name, pins.get("A"))
     else:
         for pin in ("Y", "QN", "GCLK", "H", "L"):
