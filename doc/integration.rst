@@ -1,10 +1,12 @@
 Orvieto-LAR integration notes
 =============================
 
-``lar_router`` is delivered as one hardened block with its GDS, the final DEF
-and netlist, the extracted SPEF, the constraints of the func, shift and
-capture modes, and the Orvieto-LAR hold report. The figures below are those of
-the final layout of run 013, the last one routed from the frozen RTL.
+``lar_router`` is delivered as one hardened block with its GDS, final
+netlist, LEF abstract, Liberty timing views and SPEF at the slow, typical and
+fast corners, the constraints of the func, shift and capture modes, the pin
+order and the Orvieto-LAR hold report (``make views``, ``make hold-doc``). The
+figures below are those of the final layout of run 014, the last one routed
+from the frozen RTL.
 
 These notes give what the chip top must provide and respect. What each port
 and register does is in the Orvieto-LAR interface specification.
@@ -58,11 +60,11 @@ later than that mean moves the budget of its paths by the difference.
 
 .. include:: clock_insertion.rst
 
-core_clk's tree spreads 80.3 ps over its sinks at the slow corner, more than
-the plan's 60 ps. Sign-off's check that core_clk's port registers lie within
-32 ps of their mean did not finish on this layout (in run 012 one lay 35.9 ps
-from it). The port paths themselves meet their budgets in sign-off's timing,
-which uses each register's own arrival.
+core_clk's tree spreads over 60 ps at the slow corner, more than the plan
+allows, because six SRAM clock pins come up to 46 ps before the earliest
+register; its registers lie within 30 ps. The timing views and the constraints
+carry this as it is. Sign-off's check that core_clk's port registers lie
+within 32 ps of their mean passed on run 013's layout, whose port registers spread more; on run 014 its check had not ended when these notes were written.
 
 Test clock
 ----------
@@ -73,9 +75,9 @@ five pins at once, so the block assumes that the five pins switch at the same
 time, within the 8 ps hold uncertainty that the constraints carry. The five
 trees inside the block differ by the spread in the second table above, which
 the hold repair in shift and capture has already covered. The top must add
-nothing to it. Sign-off found +0.7 ps of hold slack at worst in shift and
-capture on run 013, at the fast corner, so any difference between the five
-pins beyond the uncertainty comes straight off a margin that is nearly spent.
+nothing to it. Sign-off found +8.3 ps of hold slack at worst on run 014, so
+any difference between the five pins beyond the uncertainty comes off that
+margin.
 
 Resets
 ------
@@ -179,23 +181,27 @@ Power
 -----
 
 The supply pins are the block's VDD and VSS straps on M7, 14 of each, in the
-gaps between the key-distribution blockages. The block takes 161.1 mW from its
-0.7 V supply on the testbench's sustained workload, about 230 mA (sign-off's
-power check on run 013).
+gaps between the key-distribution blockages. The block takes 161.5 mW from its
+0.7 V supply on the testbench's sustained workload, about 231 mA (sign-off's
+power check on run 014).
 
 Static IR drop must stay within 3% of the supply on each rail. Sign-off's IR
-check on run 013, static and with ideal supplies at the block's M7 pins,
+check on run 014, static and with ideal supplies at the block's M7 pins,
 measured the block's own drop:
 
 ====  =================  ==========================
 Rail  Block's own drop   Left of 3% for the top
 ====  =================  ==========================
-VDD   1.47% (10.3 mV)    1.53% (10.7 mV)
-VSS   1.15% (8.0 mV)     1.85% (13.0 mV)
+VDD   2.57% (18.0 mV)    0.43% (3.0 mV)
+VSS   2.63% (18.4 mV)    0.37% (2.6 mV)
 ====  =================  ==========================
 
 Where the chip's 3% is counted from its supply to the cells, the top's own
 drop down to the block's M7 straps must stay within what is left.
+Run 013's layout of the same RTL measured 1.47% and 1.15%. The rise came with
+run 014's clock tree, whose SRAM clock buffers now include large ones beside
+their taps, and its cause has not been traced, so the block's share may still
+come down.
 
 The SRAM macros are taken at 2.5 mW each for power and IR, 105 mW for all 42.
 The kit's macro Liberty gives each clock pin 1.345 pJ a transition, about
