@@ -58,7 +58,7 @@ picture-final: $(FLOW_BUILD)/final.png
 # Every check runs even where an earlier one fails, and the target fails if any of them did.
 signoff:
 	$(MAKE) synth floorplan place cts route eco final
-	status=0; $(SIGNOFF) run $(CONFIG) || status=1; \
+	status=0; $(SIGNOFF) run $(CONFIG) --record || status=1; \
 	  $(MAKE) -k equiv scan-sim xcheck targets views views-check || status=1; \
 	  $(MAKE) -k hold-doc integration-figures RUN=$(RUN) || status=1; exit $$status
 

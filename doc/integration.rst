@@ -64,7 +64,7 @@ core_clk's tree spreads over 60 ps at the slow corner, more than the plan
 allows, because six SRAM clock pins come up to 46 ps before the earliest
 register; its registers lie within 30 ps. The timing views and the constraints
 carry this as it is. Sign-off's check that core_clk's port registers lie
-within 32 ps of their mean passed on run 013's layout, whose port registers spread more; on run 014 its check had not ended when these notes were written.
+within 32 ps of their mean passes on run 014.
 
 Test clock
 ----------

@@ -74,10 +74,25 @@ the macros), the same as run 013's 161.1 mW, but the static drop rose from 1.47%
 1.15% to 2.63% on VSS, still within 3%; its cause was not traced. The mutants check of this run, on the
 testbench before commit fcef2c0, caught 29 of 30 and 15 of 20 as before.
 
-The constraint audits of the three modes at the slow corner (clocks, sdc, constrained, exceptions) were
-still running at the time of writing, 70 minutes after they began; on run 013's layout the same audits took
-up to 130 minutes. So the verdict of this run is not recorded here, and ``runs/signoff.csv`` has no row for
-it (the clean run does not pass ``--record``). The project's steps of ``make signoff`` after the sign-off
+The constraint audits of the three modes at the slow corner then decided, after 127 minutes::
+
+   PASS  exceptions   3 of 3 items passed, 7626 s
+   PASS  clocks       27 of 27 items passed, 7631 s
+   PASS  constrained  26 of 26 items passed, 7631 s
+   PASS  sdc          33 of 33 items passed, 7636 s
+   PASS  goals        3 of 3 items passed, 0 s
+   FAIL  record       11 of 12 items passed, 0 s
+           fail listed: 4 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints,
+           exceptions, max_delays_ns, timed_endpoints
+   SIGNOFF FAIL lar_router (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults
+
+Every check of the design passed, core_clk's port register skew included. The one failure is the record:
+``make signoff`` did not pass ``--record``, so the audit's four new figures are not in ``runs/signoff.csv``,
+and the run wrote no row. The target now passes ``--record``. The lock is not applicable in a clone outside
+the project's own folder. Figures: 86,126 cells at sign-off's synthesis, cell area 17,886 um2, die
+45,404 um2, 161.55 mW, 1.0579e6 um of wire, setup +6.2 ps, hold +8.3 ps, 163,810 timed endpoints, 15
+exceptions over 280 endpoints. The project's steps of ``make signoff`` after the sign-off
 (equivalence, scan shift, reset simulation, reports, views, documents) had not run in the clean checkout
 either; they ran in the working build on the same layout, as listed below. There, the chain trace that
 the scan shift simulation and the integration figures share stopped at a CKINVDCx16 that the repair had put
