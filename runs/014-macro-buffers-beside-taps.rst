@@ -97,8 +97,8 @@ exceptions over 280 endpoints. The project's steps of ``make signoff`` after the
 either; they ran in the working build on the same layout, as listed below. There, the chain trace that
 the scan shift simulation and the integration figures share stopped at a CKINVDCx16 that the repair had put
 on chain 15, 117 flops short of its scan input; with the trace fixed (commit f2ced9f) ``make scan-sim``
-passes (all 16 chains, 24,982 scan flops, 4,058 shift cycles). The clean checkout still has the old trace, so
-its scan shift step will fail on this chain.
+passes (all 16 chains, 24,982 scan flops, 4,058 shift cycles). The clean checkout has the old trace, so its
+scan shift would stop at this chain; its steps after the sign-off were stopped before they ran.
 
 Project reports
 ---------------
