@@ -93,9 +93,9 @@ and the run wrote no row. The target now passes ``--record``. The lock is not ap
 the project's own folder. Figures: 86,126 cells at sign-off's synthesis, cell area 17,886 um2, die
 45,404 um2, 161.55 mW, 1.0579e6 um of wire, setup +6.2 ps, hold +8.3 ps, 163,810 timed endpoints, 15
 exceptions over 280 endpoints. The project's steps of ``make signoff`` after the sign-off
-did not run in the clean checkout. The reports, views, documents and the scan shift ran in the working build
-on the same layout, as listed below; the project's own equivalence run and reset simulation (``make equiv``,
-``make xcheck``) were not run on this layout, where sign-off's equiv and rtl checks passed. There, the chain trace that
+did not run in the clean checkout. The reports, views, documents, the scan shift, the project's own
+equivalence run (``make equiv``: equivalent with scan held off) and the reset simulation (``make xcheck``:
+all 8 control outputs known from 6 cycles after reset) ran in the working build on the same layout. There, the chain trace that
 the scan shift simulation and the integration figures share stopped at a CKINVDCx16 that the repair had put
 on chain 15, 117 flops short of its scan input; with the trace fixed (commit f2ced9f) ``make scan-sim``
 passes (all 16 chains, 24,982 scan flops, 4,058 shift cycles). The clean checkout has the old trace, so its
