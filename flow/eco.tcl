@@ -26,6 +26,27 @@ if {[llength [[ord::get_db_block] getInsts]] != $cells_before} {
   detailed_route -output_drc $::eco_drc_report -verbose 1
 }
 
+# The macro buffers are sized again on the extracted wires, in up to three rounds, each routed before the next
+# extraction measures it; the last extraction shows the result and what a further round would still change.
+source [file join [file dirname [info script]] macro_clock_eco.tcl]
+for {set round 1} {$round <= 3} {incr round} {
+  eco_extract $::env(RESULTS_DIR)/5_4_eco_macro.spef
+  lassign [eco_plan_macro_round "before round $round"] plan aims
+  if {![llength $plan]} {
+    break
+  }
+  global_route -start_incremental
+  eco_apply_macro_plan $plan
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::eco_drc_report -verbose 1
+}
+eco_extract $::env(RESULTS_DIR)/5_4_eco_macro.spef
+lassign [eco_plan_macro_round "after tuning"] plan aims
+puts "Routed ECO: timing after the macro clock pins"
+report_wns
+report_worst_slack -min
+
 # Setup slack kept in hand, in ps. On run 012's layout the extracted wires read the worst setup slack 18 ps
 # worse than sign-off did.
 set ::eco_setup_margin 0

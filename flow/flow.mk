@@ -19,7 +19,7 @@ CTS_INPUTS = $(FLOW_BUILD)/place.def flow/config.mk flow/parasitics.tcl flow/pre
 ROUTE_INPUTS = $(FLOW_BUILD)/cts.def flow/config.mk flow/parasitics.tcl flow/pre_global_route.tcl \
   flow/post_global_route.tcl flow/hold.tcl flow/hold_causes.tcl flow/clock_network.tcl \
   constraints/lar_router_shift.sdc constraints/lar_router_capture.sdc flow/case_ports.tcl
-ECO_INPUTS = $(FLOW_BUILD)/route.def flow/config.mk flow/eco.tcl flow/clock_network.tcl flow/case_ports.tcl \
+ECO_INPUTS = $(FLOW_BUILD)/route.def flow/config.mk flow/eco.tcl flow/macro_clock_eco.tcl flow/clock_network.tcl flow/case_ports.tcl \
   $(FUNC_SDC) tools/hooks/routed_eco.tcl
 FINAL_INPUTS = $(FLOW_BUILD)/eco.def flow/config.mk flow/macro_lib.tcl
 MACRO_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib

@@ -1,0 +1,184 @@
+# MACRO CLOCK PINS ON EXTRACTED WIRES
+# The tree step aims every SRAM's clock pins 20 ps ahead of the mean register of its clock at the slow corner,
+# on the placement estimate. Its macro buffers drive long wires, and the estimate overstates their delay: in
+# run 014, once routed and extracted, six SRAM clock pins of core_clk came 25 to 46 ps before the earliest
+# register, which took the tree's skew to 76 ps against 60. Here each macro buffer is sized again on the routed
+# block's extracted wires, to the same aim, and one that the smallest size cannot make late enough gets a delay
+# buffer ahead of it. The buffers stay where they stand, so only their own two nets are routed again.
+#
+# Sourced by flow/eco.tcl with fillers removed; the caller routes the changes.
+
+# Buffer sizes with their delay into the macro clock pins, relative to BUFx4, as at the tree step. The tree step
+# may leave BUFx2 on a short wire; it is not chosen here, since on the longest wires its slew at the macro pin
+# would come near the clock slew limit.
+set ::eco_macro_sizes {BUFx2_ASAP7_75t_L 1.6 BUFx3_ASAP7_75t_L 1.25 BUFx4_ASAP7_75t_L 1.0 BUFx6f_ASAP7_75t_L 0.8
+  BUFx8_ASAP7_75t_L 0.7 BUFx12f_ASAP7_75t_L 0.6}
+set ::eco_macro_candidates {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L}
+set ::eco_macro_aim_before_mean 20.0
+# A buffer within this much of its aim is left alone: a resized buffer changes the load on its tap, and with it
+# its neighbours' arrivals, so a tighter band only trades sizes back and forth.
+set ::eco_macro_tolerance 8.0
+
+# Timing reads an extraction once it comes back as SPEF, for every corner; ASAP7 has one set of extraction rules.
+proc eco_extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_late {pin} {
+  get_property $pin arrival_max_rise
+}
+
+proc eco_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc eco_sta_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The clock port at the root of the tree that drives a net, found up through buffers, inverters and clock gates.
+proc eco_tree_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [eco_driver_iterm $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Mean late arrival over the registers of a clock at the slow corner, macros left out.
+proc eco_register_mean {clock} {
+  set times {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    lappend times [eco_late $pin]
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# Every macro buffer of the tree step with its clock and its macro clock pins.
+proc eco_macro_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp {^clock_macro_[0-9]+$} $name]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set pins {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        lappend pins [eco_sta_pin $iterm]
+      }
+    }
+    set clock [eco_tree_port [[$inst findITerm A] getNet]]
+    if {![llength $pins] || $clock eq ""} {
+      error "macro buffer $name: no macro pins or no clock port behind it"
+    }
+    lappend found [list $inst $clock $pins]
+  }
+  return $found
+}
+
+proc eco_report_macro_pins {title aims} {
+  puts "Macro clock pins $title: buffer, clock, size, late arrival at the slow corner and aim (ps)"
+  foreach entry [eco_macro_buffers] {
+    lassign $entry inst clock pins
+    set times {}
+    foreach pin $pins {
+      lappend times [eco_late $pin]
+    }
+    puts [format "  %-18s %-10s %-20s %7.1f %7.1f %7.1f" [$inst getName] $clock [[$inst getMaster] getName] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [dict get $aims $clock]]
+  }
+}
+
+# One round's plan: the aims from the registers, then a size for every buffer that lies more than the tolerance
+# from its aim, from the delay that its present size shows. Measured on the extracted wires, before the caller
+# starts the incremental routing; returns the changes and the aims.
+proc eco_plan_macro_round {title} {
+  set aims {}
+  foreach entry [eco_macro_buffers] {
+    lassign $entry inst clock pins
+    if {![dict exists $aims $clock]} {
+      dict set aims $clock [expr {[eco_register_mean $clock] - $::eco_macro_aim_before_mean}]
+    }
+  }
+  eco_report_macro_pins $title $aims
+  set plan {}
+  foreach entry [eco_macro_buffers] {
+    lassign $entry inst clock pins
+    set aim [dict get $aims $clock]
+    set now [eco_late [lindex $pins 0]]
+    if {abs($now - $aim) <= $::eco_macro_tolerance} {
+      continue
+    }
+    set size [[$inst getMaster] getName]
+    set input [eco_late [get_pins [$inst getName]/A]]
+    set unit [expr {($now - $input) / [dict get $::eco_macro_sizes $size]}]
+    set best $size
+    set best_cost [expr {abs($now - $aim)}]
+    foreach candidate $::eco_macro_candidates {
+      set cost [expr {abs($input + $unit * [dict get $::eco_macro_sizes $candidate] - $aim)}]
+      if {$cost < $best_cost - 1.0} {
+        set best_cost $cost
+        set best $candidate
+      }
+    }
+    set expected [expr {$input + $unit * [dict get $::eco_macro_sizes $best]}]
+    # Still early by more than twice the tolerance at the best size: a delay buffer goes ahead of it.
+    set delay [expr {$expected < $aim - 2 * $::eco_macro_tolerance
+      && [[ord::get_db_block] findInst [$inst getName]_eco_delay] eq "NULL"}]
+    if {$best ne $size || $delay} {
+      puts [format "  %s: %s to %s%s, %.1f ps to about %.1f" [$inst getName] $size $best \
+        [expr {$delay ? " with a delay buffer ahead" : ""}] $now $expected]
+      lappend plan [list [$inst getName] $best $delay]
+    }
+  }
+  return [list $plan $aims]
+}
+
+proc eco_apply_macro_plan {plan} {
+  set block [ord::get_db_block]
+  foreach change $plan {
+    lassign $change name size delay
+    set inst [$block findInst $name]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {$size ne [[$inst getMaster] getName]} {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+    }
+    if {$delay} {
+      set buffer [insert_buffer -load_pins [get_pins $name/A] -buffer_cell BUFx2_ASAP7_75t_L \
+        -buffer_name ${name}_eco_delay -net_name ${name}_eco_delay_net]
+      [sta::sta_to_db_inst $buffer] setDoNotTouch $kept
+    }
+    $inst setDoNotTouch $kept
+  }
+}
