@@ -55,12 +55,28 @@ picture-final: $(FLOW_BUILD)/final.png
 
 # SIGN-OFF
 # Rebuilds the layout to GDS from the committed files, then runs the whole sign-off and the project's own checks.
-# Every check runs even where an earlier one fails, and the target fails if any of them did.
+# Every check runs even where an earlier one fails, and the target fails if any of them did. The project's checks
+# and views run beside the sign-off in three groups, each in its own order; the generated documents come after
+# it, since they read its extracted parasitics. The hold tables of the document share their logs with the
+# hold report, so they come after it too.
+.PHONY: signoff-run signoff-checks signoff-targets signoff-views
 signoff:
 	$(MAKE) synth floorplan place cts route eco final
-	status=0; $(SIGNOFF) run $(CONFIG) --record || status=1; \
-	  $(MAKE) -k equiv scan-sim xcheck targets views views-check || status=1; \
-	  $(MAKE) -k hold-doc integration-figures RUN=$(RUN) || status=1; exit $$status
+	status=0; $(MAKE) -k -j4 signoff-run signoff-checks signoff-targets signoff-views || status=1; \
+	  $(MAKE) -k -j2 hold-doc integration-figures RUN=$(RUN) || status=1; exit $$status
+
+signoff-run:
+	$(SIGNOFF) run $(CONFIG) --record
+
+signoff-checks:
+	$(MAKE) -k -j1 equiv scan-sim xcheck
+
+signoff-targets:
+	$(MAKE) -k -j1 targets
+
+signoff-views:
+	$(MAKE) -j1 views
+	$(MAKE) -j1 views-check
 
 # MACRO LIBERTY FOR SIGN-OFF
 # Sign-off reads a copy of the macro's Liberty without internal power; the early run needs it before the
