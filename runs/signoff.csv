@@ -1,11 +1,15 @@
 name,figure,value
 lar_router,bench_merge_gbps,400
-lar_router,cell_area_um2,17884.1
+lar_router,cell_area_um2,17884.7
 lar_router,core_area_um2,44433.9
 lar_router,die_area_um2,45404.5
-lar_router,hold_slack_ns,0.000694
+lar_router,excepted_endpoints,280
+lar_router,exceptions,15
+lar_router,hold_slack_ns,0.007804
+lar_router,max_delays_ns,8.1497
 lar_router,period_ns,0.64
-lar_router,power_mw,161.149
-lar_router,setup_slack_ns,0.003924
+lar_router,power_mw,161.492
+lar_router,setup_slack_ns,0.006172
 lar_router,synth_cells,86126
-lar_router,wire_length_um,1.05594e+06
+lar_router,timed_endpoints,163809
+lar_router,wire_length_um,1.05791e+06
