@@ -5,7 +5,7 @@ Orvieto-LAR integration notes
 netlist, LEF abstract, Liberty timing views and SPEF at the slow, typical and
 fast corners, the constraints of the func, shift and capture modes, the pin
 order and the Orvieto-LAR hold report (``make views``, ``make hold-doc``). The
-figures below are those of the final layout of run 014, the last one routed
+figures below are those of the final layout of run 015, release 1.0, routed
 from the frozen RTL.
 
 These notes give what the chip top must provide and respect. What each port
@@ -60,11 +60,13 @@ later than that mean moves the budget of its paths by the difference.
 
 .. include:: clock_insertion.rst
 
-core_clk's tree spreads over 60 ps at the slow corner, more than the plan
-allows, because six SRAM clock pins come up to 46 ps before the earliest
-register; its registers lie within 30 ps. The timing views and the constraints
-carry this as it is. Sign-off's check that core_clk's port registers lie
-within 32 ps of their mean passes on run 014.
+Every tree lies within 60 ps over all its sinks, SRAM clock pins included, at
+both corners (core_clk 44.8 ps at the slow corner, its registers within
+25.0 ps). The SRAM clock pins are aimed 20 ps before the registers' mean at
+the slow corner, as the macros' 50 ps of hold needs, and lie within 18 ps of
+that aim. Sign-off's check that each clock's port registers
+lie within 32 ps of their mean passes on run 015 (core_clk 9.9 ps at the slow
+corner).
 
 Test clock
 ----------
@@ -75,7 +77,7 @@ five pins at once, so the block assumes that the five pins switch at the same
 time, within the 8 ps hold uncertainty that the constraints carry. The five
 trees inside the block differ by the spread in the second table above, which
 the hold repair in shift and capture has already covered. The top must add
-nothing to it. Sign-off found +8.3 ps of hold slack at worst on run 014, so
+nothing to it. Sign-off found +7.8 ps of hold slack at worst on run 015, so
 any difference between the five pins beyond the uncertainty comes off that
 margin.
 
@@ -183,24 +185,26 @@ Power
 The supply pins are the block's VDD and VSS straps on M7, 14 of each, in the
 gaps between the key-distribution blockages. The block takes 161.5 mW from its
 0.7 V supply on the testbench's sustained workload, about 231 mA (sign-off's
-power check on run 014).
+power check on run 015).
 
 Static IR drop must stay within 3% of the supply on each rail. Sign-off's IR
-check on run 014, static and with ideal supplies at the block's M7 pins,
+check on run 015, static and with ideal supplies at the block's M7 pins,
 measured the block's own drop:
 
 ====  =================  ==========================
 Rail  Block's own drop   Left of 3% for the top
 ====  =================  ==========================
-VDD   2.57% (18.0 mV)    0.43% (3.0 mV)
-VSS   2.63% (18.4 mV)    0.37% (2.6 mV)
+VDD   2.72% (19.0 mV)    0.28% (2.0 mV)
+VSS   2.64% (18.5 mV)    0.36% (2.5 mV)
 ====  =================  ==========================
 
 Where the chip's 3% is counted from its supply to the cells, the top's own
 drop down to the block's M7 straps must stay within what is left.
 Run 013's layout of the same RTL measured 1.47% and 1.15%. The rise came with
 run 014's clock tree, whose SRAM clock buffers now include large ones beside
-their taps, and its cause has not been traced, so the block's share may still
+their taps: sign-off puts the worst points of run 015 at two of them
+(``clock_macro_23`` on VDD, ``clock_macro_25`` on VSS), beside the local store
+banks. Spreading those buffers was not tried, so the block's share may still
 come down.
 
 The SRAM macros are taken at 2.5 mW each for power and IR, 105 mW for all 42.

@@ -325,6 +325,15 @@ hangs on that buffer and not on the tree: a buffer placed at its macro loaded
 the tapped net with the whole wire and spread the registers from 18 to 49 ps.
 Clock buffers use LVT, with the clock wire estimate set for M5 and M6.
 
+The tree step aims the macro buffers on the placement estimate, which puts the
+long macro wires slower than they route: in run 014 six core_clk SRAMs came
+25 to 46 ps before the earliest register once extracted. The routed ECO
+therefore sizes every macro buffer again on the extracted wires of the routed
+block, to the same aim, for each one more than 8 ps from it, in up to three
+rounds, each routed and extracted again; a buffer that no size can make late
+enough gets a delay buffer ahead of it. The buffers stay where they stand, so
+only their own nets are routed again.
+
 Port budgets count from the mean clock arrival at a clock's port registers,
 and each port register stays within 32 ps of that mean. Registers behind a
 clock gate come a level later, so after the tree a gate whose port registers
