@@ -57,8 +57,7 @@ picture-final: $(FLOW_BUILD)/final.png
 # Rebuilds the layout to GDS from the committed files, then runs the whole sign-off and the project's own checks.
 # Every check runs even where an earlier one fails, and the target fails if any of them did. The project's checks
 # and views run beside the sign-off in three groups, each in its own order; the generated documents come after
-# it, since they read its extracted parasitics. The hold tables of the document share their logs with the
-# hold report, so they come after it too.
+# it, since they read its extracted parasitics.
 .PHONY: signoff-run signoff-checks signoff-targets signoff-views
 signoff:
 	$(MAKE) synth floorplan place cts route eco final
@@ -124,7 +123,8 @@ targets-tests:
 .PHONY: hold-doc integration-figures
 DOC_CORNERS = slow typical fast
 LAYOUT_INPUTS = $(FLOW_RESULTS)/6_final.def $(wildcard $(FLOW_RESULTS)/6_final.spef)
-HOLD_TABLES = $(foreach mode,$(REPORT_MODES),$(foreach corner,$(DOC_CORNERS),$(TARGETS_BUILD)/hold_report.$(mode).$(corner).tsv))
+HOLD_DOC_BUILD = $(TARGETS_BUILD)/hold_doc
+HOLD_TABLES = $(foreach mode,$(REPORT_MODES),$(foreach corner,$(DOC_CORNERS),$(HOLD_DOC_BUILD)/hold_report.$(mode).$(corner).tsv))
 FIGURES_BUILD = $(TARGETS_BUILD)/figures
 CLOCK_LOGS = $(foreach mode,func shift,$(foreach corner,$(DOC_CORNERS),$(FIGURES_BUILD)/clock_report.$(mode).$(corner).log))
 need_run = $(if $(RUN),,$(error $@ needs RUN, the run that made the layout, such as RUN=013))
@@ -135,14 +135,16 @@ SPEF_DIR_USED = $(if $(wildcard $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITI
 SPEF_SETTING = $(if $(SPEF_DIR_USED),SPEF_DIR=$(SPEF_DIR_USED))
 PARASITICS_TEXT = $(if $(SPEF_DIR_USED),sign-off's extracted parasitics of each corner,the flow's extracted parasitics)
 
+# The document's tables stand apart from the target report's, which time on the flow's own extraction, and are
+# made again when sign-off's parasitics change.
 define hold_table
-$$(TARGETS_BUILD)/hold_report.$(1).%.tsv: scripts/hold_report.tcl constraints/lar_router_$(1).sdc $$(LAYOUT_INPUTS) \
-    $$(FLOW_RESULTS)/hold_buffers.tsv
+$$(HOLD_DOC_BUILD)/hold_report.$(1).%.tsv: scripts/hold_report.tcl constraints/lar_router_$(1).sdc $$(LAYOUT_INPUTS) \
+    $$(FLOW_RESULTS)/hold_buffers.tsv $$(wildcard $$(SIGNOFF_PARASITICS)/*.spef)
 	@mkdir -p $$(@D)
 	@rm -f $$@
-	-@MODE=$(1) CORNER=$$* TARGETS_BUILD=$$(TARGETS_BUILD) $$(SPEF_SETTING) $$(REPORT_CMD) scripts/hold_report.tcl \
-	  > $$(TARGETS_BUILD)/hold_report.$(1).$$*.log 2>&1
-	@grep -E '^(PASS|FAIL|hold_report) ' $$(TARGETS_BUILD)/hold_report.$(1).$$*.log
+	-@MODE=$(1) CORNER=$$* TARGETS_BUILD=$$(HOLD_DOC_BUILD) $$(SPEF_SETTING) $$(REPORT_CMD) scripts/hold_report.tcl \
+	  > $$(HOLD_DOC_BUILD)/hold_report.$(1).$$*.log 2>&1
+	@grep -E '^(PASS|FAIL|hold_report) ' $$(HOLD_DOC_BUILD)/hold_report.$(1).$$*.log
 	@test -s $$@ || { echo "no table in $$@"; exit 1; }
 endef
 $(foreach mode,$(REPORT_MODES),$(eval $(call hold_table,$(mode))))

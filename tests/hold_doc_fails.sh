@@ -4,6 +4,7 @@ cd "$(dirname "$0")/.."
 
 flow_build=${FLOW_BUILD:-build/flow}
 targets=${TARGETS_BUILD:-$flow_build/targets}
+tables_made=$targets/hold_doc
 layout=$flow_build/orfs/results/asap7/lar_router/base/6_final.def
 work=$targets/hold_doc_fails
 rm -rf "$work"
@@ -14,7 +15,7 @@ mkdir -p "$work"
 tables=()
 for mode in func shift capture; do
   for corner in slow typical fast; do
-    table=$targets/hold_report.$mode.$corner.tsv
+    table=$tables_made/hold_report.$mode.$corner.tsv
     if [ ! -s "$table" ]; then
       echo "FAIL: no table $table (make hold-doc makes them)"
       exit 1
