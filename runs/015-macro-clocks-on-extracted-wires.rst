@@ -107,3 +107,15 @@ time on the flow's own extraction, while the document names sign-off's parasitic
 made again on sign-off's parasitics in the same build folder (``make hold-doc RUN=015`` after removing them),
 and the Makefile now keeps the document's tables apart and remakes them when sign-off's parasitics change
 (a commit after the release).
+
+Release bars
+------------
+
+``signoff run signoff/lar_router.toml --release`` ran on the same build folder at commit b0968ca (commit
+184dc61 with this run's record), from a clone inside the project's folder so that the lock was compared. It
+started at 10:59 UTC, beside the hold report's tables. By 12:50 UTC lock and 23 checks had passed (placement,
+size, structure, design, grid, bench, equiv, crossings, coverage, macros, lvs, parasitics, electrical, slack,
+corners, gatesim, power, rtl, drc, ir, routing, mutants); the constraint audits (clocks, sdc, constrained,
+exceptions) had not ended, and the run was stopped with the session, so it gave no verdict. A first attempt
+with ``--record`` was refused at once (a release compares its figures with the record and cannot write it).
+The release bars remain to be run to their end.
