@@ -79,7 +79,7 @@ Project reports
 Report                             Run 015                                         Verdict  Run 014
 =================================  ==============================================  =======  ==============
 SLVT share                         7,614 of 110,398 logic cells (6.9%)             PASS     6.9%
-Utilization                        cells, taps and macros 67.4% of the core        (figure) 67.4%
+Utilization                        cells, taps and macros 67.4% of the core        figure   67.4%
 Insertion, slow corner             at most 304.5 ps (tx_clk)                       PASS     309.0 ps
 Skew per tree, slow corner         core_clk 44.8 (registers 25.0), hclk 5.7,       PASS     76.1 (30.0)
                                    rx_up 27.9, rx_dn 33.5, tx 47.2 ps
