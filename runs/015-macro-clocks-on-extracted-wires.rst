@@ -112,10 +112,27 @@ Release bars
 ------------
 
 ``signoff run signoff/lar_router.toml --release`` ran on the same build folder at commit b0968ca (commit
-184dc61 with this run's record), from a clone inside the project's folder so that the lock was compared. It
-started at 10:59 UTC, beside the hold report's tables. By 12:50 UTC lock and 23 checks had passed (placement,
-size, structure, design, grid, bench, equiv, crossings, coverage, macros, lvs, parasitics, electrical, slack,
-corners, gatesim, power, rtl, drc, ir, routing, mutants); the constraint audits (clocks, sdc, constrained,
-exceptions) had not ended, and the run was stopped with the session, so it gave no verdict. A first attempt
-with ``--record`` was refused at once (a release compares its figures with the record and cannot write it).
-The release bars remain to be run to their end.
+184dc61 with this run's record), from a clone inside the project's folder so that the lock was compared, with
+its own output folder. It ran from 10:59 to 12:52 UTC (1 h 53 min), beside the hold report's tables, and ended
+**SIGNOFF PASS**. Its report lists 37 inputs (the final DEF and GDS, the synthesized netlist, the three
+constraint files, design.json, the RTL and the macro model and view); each one's SHA-256 equals the file at
+commit b0968ca or in that build folder. A first attempt with ``--record`` was refused at once (a release
+compares its figures with the record and cannot write it). Excerpt of its summary::
+
+   signoff 1.6d: lar_router (block, asap7)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement, size, structure, design, grid, bench, equiv, crossings, coverage, macros, lvs,
+         parasitics, electrical, slack (54 of 54), corners, gatesim, power, rtl, drc, ir, routing, mutants
+   PASS  exceptions   3 of 3 items passed, 6735 s
+   PASS  constrained  26 of 26 items passed, 6738 s
+   PASS  clocks       27 of 27 items passed, 6738 s
+   PASS  sdc          33 of 33 items passed, 6741 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS lar_router: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of the recorded run (setup +6.2 ps, hold +7.8 ps, 161.49 mW, IR 2.72%, mutants 29 of 30
+and 17 of 20). Notes that it printed and that stand as limits of this sign-off: the rtl check compared 262 of
+83,198 points (in the downstream receive framer) on 20,000 random cycles rather than by proof; the drc check ran
+the deck on 100 of the die's 496 windows; paths through the register-file macros are estimates on its
+typical-only view; the static IR drop has ideal supplies at the 14 M7 pin shapes of each rail.
