@@ -153,8 +153,7 @@ proc eco_plan_macro_round {title} {
     }
     set expected [expr {$input + $unit * [dict get $::eco_macro_sizes $best]}]
     # Still early by more than twice the tolerance at the best size: a delay buffer goes ahead of it.
-    set delay [expr {$expected < $aim - 2 * $::eco_macro_tolerance
-      && [[ord::get_db_block] findInst [$inst getName]_eco_delay] eq "NULL"}]
+    set delay [expr {$expected < $aim - 2 * $::eco_macro_tolerance && ![eco_has_delay_buffer $inst]}]
     if {$best ne $size || $delay} {
       puts [format "  %s: %s to %s%s, %.1f ps to about %.1f" [$inst getName] $size $best \
         [expr {$delay ? " with a delay buffer ahead" : ""}] $now $expected]
@@ -162,6 +161,22 @@ proc eco_plan_macro_round {title} {
     }
   }
   return [list $plan $aims]
+}
+
+# True where the buffer's input is driven by a delay buffer that an earlier round put ahead of it. Buffer
+# insertion appends a number to the name that it is given, so the driver is matched by its name's prefix.
+proc eco_has_delay_buffer {inst} {
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"
+        && [string match "[$inst getName]_eco_delay*" [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc eco_apply_macro_plan {plan} {
