@@ -35,8 +35,13 @@ tap's load changes with it. The ECO's extraction then read hold at +6.0 ps (+6.4
 after the ECO's setup repair.
 
 A weakness of the step, seen after the run: the guard that keeps a buffer from getting a second delay buffer
-looks for the name without the number that buffer insertion appends to it, so it never holds. No buffer
-needed a second one in this run; the flow was left as it built the release.
+looked for the name without the number that buffer insertion appends to it, so it never held. No buffer
+needed a second one in this run. The guard was mended after the release (commit 9e93667): it now looks for a
+driver of the buffer's input whose name begins with that name. A probe on run 015's final database found the
+delay buffer ahead of ``clock_macro_50`` and none ahead of ``clock_macro_20`` or ``clock_macro_23``, where the
+old test found none anywhere. The mended ECO, run again on run 015's routed database in the working build
+folder (``make eco final``, 76 s), wrote an ECO database and DEF with the same SHA-256 as the release build's,
+so the final stage was not redone and the layout of release 1.0 stands for the mended flow too.
 
 Project clock report, run 014 to run 015 (``make targets``, the flow's extraction)::
 
