@@ -36,6 +36,15 @@ name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 lib = "$build/macro/fakeregfile_128x64.lib"
 
+# LONG RUN
+# The carry of UNKNOWN_RESPONSES into its third byte needs 65,536 dropped responses, about 54 us of link time
+# and 34 s of simulation, two thirds of the short runs of design.json together (51 s), which sign-off asks to
+# keep under 40 s. It runs as a bench of its own, for coverage and mutants; a release counts only the short runs.
+[[extra_bench]]
+top = "lar_router_tb"
+files = ["models/fakeregfile_128x64.sv", "tb/lar_ref_model.sv", "tb/lar_router_tb.sv"]
+plusargs = ["+test=counter_carry"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -2164,6 +2164,23 @@ module lar_router_tb;
     pass();
   endtask
 
+  // COUNTER CARRY
+  // UNKNOWN_RESPONSES counted through both carries of its low bytes: 65,535
+  // responses to tags that are not in use leave it at 0x0000FFFF, and two more
+  // take it to 0x00010001. This takes about 53 us of link time, so it is a run
+  // of its own, outside the short set.
+  task automatic run_counter_carry();
+    start_run();
+    device_unknown_flood(65535);
+    wait_quiet("unknown responses up to 0xFFFF", 100000);
+    counter_expect("UNKNOWN_RESPONSES", 65535, 65535);
+    device_unknown_flood(2);
+    wait_quiet("unknown responses past 0xFFFF", 4000);
+    counter_expect("UNKNOWN_RESPONSES", 65537, 65537);
+    check_counters();
+    pass();
+  endtask
+
   // WINDOW AND ENGINE
   task automatic run_engine();
     start_run();
@@ -2486,6 +2503,7 @@ module lar_router_tb;
   //   engine       window exhaustion and engine faults (R4)
   //   range_ahb    range table commits in use, AHB errors and registers
   //   table        every range entry, its bounds, actions and read-back
+  //   counter_carry  UNKNOWN_RESPONSES into its third byte (a long run, kept apart)
   // One process per run keeps each generated coroutine small.
   bit run_known = 0;
 
@@ -2494,7 +2512,8 @@ module lar_router_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
-    run_known = test_name inside {"workload", "bursts", "xoff", "core_reset", "rx_reset", "tx_hclk", "tags", "engine", "range_ahb", "table"};
+    run_known = test_name inside {"workload", "bursts", "xoff", "core_reset", "rx_reset", "tx_hclk", "tags", "engine", "range_ahb", "table",
+                              "counter_carry"};
     if (!run_known) bench_fail($sformatf("unknown test %s", test_name));
   end
 
@@ -2508,5 +2527,6 @@ module lar_router_tb;
   initial begin #1; if (test_name == "engine") run_engine(); end
   initial begin #1; if (test_name == "range_ahb") run_range_ahb(); end
   initial begin #1; if (test_name == "table") run_table(); end
+  initial begin #1; if (test_name == "counter_carry") run_counter_carry(); end
 
 endmodule
