@@ -36,11 +36,15 @@ Run    Stage reached         WNS (ps)           TNS (ps)     Hold (ps)     Overf
 015    clean checkout, GDS,  +6.2               0            +7.8          n/a        0,           86,126 synth  17,885 cells,
        whole sign-off,                                                                0 opens                    45,404 die
        release 1.0
+016    function checks,      same as 015        same as 015  same as 015   n/a        same as 015  same as 015   same as 015
+       routed ECO again
 =====  ====================  =================  ===========  ============  =========  ===========  ============  =============================
 
 Run 014's whole sign-off passed every check of the design and failed only its record, which that run did not
 write (``--record``). Run 015's whole sign-off, from a clean checkout, ended SIGNOFF PASS and wrote its record; it is
 release 1.0.
+Run 016 added the counter carry run (mutants 29 of 30 and 18 of 20) and ran the mended routed ECO again on run
+015's routed database, which wrote the same database.
 
 Runs 004 to 006 used the netlist of run 001, before the RTL path fixes, to
 learn the flow's problems early. Run 008 repeats run 003's placement after run
