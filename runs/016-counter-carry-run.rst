@@ -38,3 +38,12 @@ Commit 9e93667 mends the routed ECO's guard against a second delay buffer ahead 
 run 015). Run again on run 015's routed database in the working build folder (``make eco final``, 76 s at
 eight threads), the ECO wrote ``5_4_eco.odb`` and ``eco.def`` with the same SHA-256 as the release build's, so
 the final stage was not redone: the mended flow builds the layout of release 1.0.
+
+Clean-checkout CI trial
+-----------------------
+
+``bash .ci/run`` on a clean clone of commit d5a6730, with an empty build folder and an empty HOME, from 15:39
+to 17:04 UTC (85 min): 18 steps passed, none failed. Its function step (with the extra bench) took 868 s and
+the flow to GDS 29 minutes. The final DEF, the final netlist and the ECO's DEF that it built have the same
+SHA-256 as release 1.0's, so the mended ECO guard, run from the synthesized netlist onward, rebuilds that
+layout too.
