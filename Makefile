@@ -180,7 +180,9 @@ integration-figures:
 
 # HAND-OFF VIEWS
 # The views for chip integration, written from the final database into $(VIEWS). The router writes the LEF,
-# the pin order and, one corner a session, the parasitics and the timing model.
+# the pin order and, one corner a session, the parasitics and the timing model. The timing models are written
+# from a copy of the project's constraints, which the handed-off constraints then replace, one mode a session on
+# the views' parasitics, with each clock's reference pin written out.
 VIEWS = $(FLOW_BUILD)/views
 VIEWS_CHECK = $(VIEWS)-check
 VIEW_CORNERS = slow typical fast
@@ -200,6 +202,10 @@ views:
 	  || { tail -20 $(VIEWS)/log/layout.log; exit 1; }; grep "^Views:" $(VIEWS)/log/layout.log
 	@for corner in $(VIEW_CORNERS); do log=$(VIEWS)/log/$$corner.log; \
 	  CORNER=$$corner VIEWS=$(VIEWS) VIEWS_ORIGIN="$(VIEWS_ORIGIN)" $(VIEWS_CMD) flow/views_timing.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; grep "^Views:" $$log; done
+	rm -f $(VIEW_MODES:%=$(VIEWS)/lar_router_%.sdc)
+	@for mode in $(VIEW_MODES); do log=$(VIEWS)/log/constraints_$$mode.log; \
+	  MODE=$$mode VIEWS=$(VIEWS) VIEWS_ORIGIN="$(VIEWS_ORIGIN)" $(VIEWS_CMD) flow/views_constraints.tcl > $$log 2>&1 \
 	    || { tail -20 $$log; exit 1; }; grep "^Views:" $$log; done
 	cd $(VIEWS) && sha256sum lar_router* > SHA256SUMS
 

@@ -167,6 +167,16 @@ Every input is timed as driven by a BUFx4_ASAP7_75t_R, and every output with a
 3 fF load, 5 fF on the engine outputs. A stronger load or a weaker driver at
 the top takes its difference out of the budgets above.
 
+The handed-off constraints give each clock's reference pin by name. ``make
+views`` reads the constraints of each mode on the final layout, with the
+parasitics of all three corners, and writes a copy in which every port delay
+counts from the clock pin of the register nearest the tree's mean arrival at
+every corner. The copies load in a plain OpenSTA or OpenROAD session, with no
+script of ours beside them. They hold for this layout's clock trees only, so
+we write them again with every new layout. ``make views-check`` fails a copy
+that sources a file, searches the mean arrival itself or names a pin that the
+netlist lacks.
+
 Scan chains
 -----------
 

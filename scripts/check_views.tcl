@@ -131,7 +131,9 @@ proc read_corner_libraries {corner} {
 # The handed-over func constraints with every data input at a 10 ps transition, about what the constraints'
 # driving cell gives, and no driving cell, so that the arcs are timed alone. The clock ports have no driving
 # cell, as the models were written. Sampled ports get a delay of 0 at their clock's edge, so the block's port
-# budgets play no part and the tree's mean arrival is not searched. Returns the constraints' driving cell command.
+# budgets play no part and the tree's mean arrival is not searched. The reference pins are taken out of the copy
+# first, because OpenSTA can crash some time after a port delay with a reference pin is replaced. Returns the
+# constraints' driving cell command.
 proc read_arc_constraints {} {
   set constraints [read_text $::views/lar_router_func.sdc]
   if {![regexp {\n(set_driving_cell [^\n]*)\[all_inputs\]} $constraints -> driver] ||
@@ -139,6 +141,7 @@ proc read_arc_constraints {} {
         "\nset_input_transition 10 \[all_inputs -no_clocks\]" constraints] != 1} {
     error "no single set_driving_cell on all inputs in $::views/lar_router_func.sdc"
   }
+  regsub -all { -reference_pin \[get_pins \{[^\}]*\}\]} $constraints "" constraints
   write_text $::work/arcs_func.sdc $constraints
   set ::clock_tree_built 0
   read_sdc $::work/arcs_func.sdc
@@ -606,16 +609,77 @@ model {
 }
 
 constraints {
-  require [list $views/lar_router.v $views/lar_router_typical.spef $views/lar_router_$mode.sdc]
+  set constraints $views/lar_router_$mode.sdc
+  require [list $views/lar_router.v $views/lar_router_typical.spef $constraints]
+  set text [read_text $constraints]
+
+  # STANDING ALONE
+  # The chip's timer has none of our scripts, so the handed-off constraints source nothing and search no mean
+  # arrival. The word source counts only where it begins a command, since create_generated_clock has a -source
+  # option.
+  rule standalone-$mode {
+    set problems {}
+    foreach line [split $text \n] {
+      if {![regexp {^\s*#} $line] &&
+          [regexp {(^|[\[;\{])\s*source\s|\m(at_mean_arrival|mean_clock_arrival)\M} $line]} {
+        lappend problems "\"[string trim $line]\""
+      }
+    }
+    list [expr {![llength $problems]}] [expr {[llength $problems] ? "lines that source a file or search the mean\
+      arrival" : "none of [llength [split $text \n]] lines sources a file or searches the mean arrival"}][summary \
+      $problems]
+  }
+
   read_corner_libraries typical
   read_verilog $views/lar_router.v
   link_design lar_router
   read_spef $views/lar_router_typical.spef
 
-  # As sign-off reads them: port budgets from the tree's mean arrival, and the loads that the constraints set
-  # timed with the parasitics read again.
-  set ::clock_tree_built 1
-  read_sdc $views/lar_router_$mode.sdc
+  # As the chip's timer reads them, in a session of its own.
+  set earlier $failures
+  rule read-$mode {
+    read_sdc $constraints
+    list 1 "[file tail $constraints] read in a session of its own"
+  }
+  set read [expr {$failures == $earlier}]
+
+  # Every clock counts its port budgets from one pin of the netlist, written out in the constraints. The pins are
+  # looked up even where the constraints could not be read.
+  rule reference-pins-$mode {
+    set named {}
+    foreach {match clock pin} [regexp -all -inline -- {-clock (\S+) -reference_pin \[get_pins \{([^\}]*)\}\]} $text] {
+      dict lappend named $clock $pin
+    }
+    set problems {}
+    set found {}
+    dict for {clock pins} $named {
+      set pins [lsort -unique $pins]
+      if {[llength $pins] != 1} {
+        lappend problems "$clock with [llength $pins] reference pins"
+        continue
+      }
+      set pin [lindex $pins 0]
+      set match [get_pins -quiet $pin]
+      if {[llength $match] != 1 || [get_full_name $match] ne $pin} {
+        lappend problems "$pin not in the netlist"
+        continue
+      }
+      lappend found "$clock $pin"
+    }
+    foreach clock [all_clocks] {
+      if {![dict exists $named [get_name $clock]]} {
+        lappend problems "[get_name $clock] without a reference pin"
+      }
+    }
+    list [expr {[llength $found] && ![llength $problems]}] \
+      "[expr {[llength $found] ? "reference pins in the netlist: [join $found {, }]" :
+        "no reference pin in the netlist"}][summary $problems]"
+  }
+  if {!$read} {
+    finish "constraints $mode"
+  }
+
+  # The loads that the constraints set are timed with the parasitics read again.
   set_propagated_clock [all_clocks]
   read_spef $views/lar_router_typical.spef
   set expected [dict get {func {core_clk hclk rx_dn_clk rx_up_clk tx_clk} shift test_clk capture test_clk} $mode]
