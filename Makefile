@@ -7,6 +7,11 @@ CONFIG  := signoff/lar_router.toml
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
+include eco/recovery.mk
+
+# Share of the standard-cell area that hold buffers may take: release 1.0's budget, and 2.8% for release 1.1.
+HOLD_AREA_LIMIT ?= 7.0
+export HOLD_AREA_LIMIT
 
 .PHONY: help bench mutants model ci picture picture-final signoff macro-lib views views-check
 
@@ -22,7 +27,9 @@ help:
 	@echo "make hold-doc RUN=N   doc/hold_report.rst from the final layout of run N, every mode at three corners"
 	@echo "make integration-figures RUN=N   clock insertion and scan chain tables that doc/integration.rst includes"
 	@echo "make synth | floorplan | place"
-	@echo "make signoff RUN=N   every level from a clean checkout to GDS, the whole sign-off, the views and the documents"
+	@echo "make signoff RUN=N   release 1.0 from a clean checkout to GDS, the recovery ECO on it (release 1.1), the whole"
+	@echo "                     sign-off of both, the project's checks and views of both, and the documents of 1.1"
+	@echo "make recovery    release 1.1: the hold buffer recovery ECO on release 1.0's final layout, in build/recovery"
 	@echo "make views       hand-off views of the final layout: GDS, netlist, LEF, Liberty and SPEF a corner, SDCs, pins"
 	@echo "make views-check read the views back and compare the timing models with the flat block"
 
@@ -59,10 +66,16 @@ picture-final: $(FLOW_BUILD)/final.png
 # and views run beside the sign-off in three groups, each in its own order; the generated documents come after
 # it, since they read its extracted parasitics.
 .PHONY: signoff-run signoff-checks signoff-targets signoff-views
+# Release 1.0's layout is built and judged first, then the recovery ECO on it is applied and judged as release 1.1,
+# whose layout the generated documents and the hand-off describe.
+RECOVERY_SETTINGS = FLOW_BUILD=$(RECOVERY_BUILD) CONFIG=signoff/lar_router_recovery.toml \
+  SIGNOFF_NAME=lar_router_recovery HOLD_AREA_LIMIT=2.8
 signoff:
 	$(MAKE) synth floorplan place cts route eco final
+	$(MAKE) recovery
 	status=0; $(MAKE) -k -j4 signoff-run signoff-checks signoff-targets signoff-views || status=1; \
-	  $(MAKE) -k -j2 hold-doc integration-figures RUN=$(RUN) || status=1; exit $$status
+	  $(MAKE) -k -j4 signoff-run signoff-checks signoff-targets signoff-views $(RECOVERY_SETTINGS) || status=1; \
+	  $(MAKE) -k -j2 hold-doc integration-figures RUN=$(RUN) $(RECOVERY_SETTINGS) || status=1; exit $$status
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) --record
@@ -130,7 +143,8 @@ CLOCK_LOGS = $(foreach mode,func shift,$(foreach corner,$(DOC_CORNERS),$(FIGURES
 need_run = $(if $(RUN),,$(error $@ needs RUN, the run that made the layout, such as RUN=013))
 
 # Sign-off's own extraction, where a sign-off run of this layout left one, so that the tables agree with it.
-SIGNOFF_PARASITICS = build/signoff/lar_router/parasitics
+SIGNOFF_NAME ?= lar_router
+SIGNOFF_PARASITICS = build/signoff/$(SIGNOFF_NAME)/parasitics
 SPEF_DIR_USED = $(if $(wildcard $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/TT.spef $(SIGNOFF_PARASITICS)/FF.spef),$(SIGNOFF_PARASITICS))
 SPEF_SETTING = $(if $(SPEF_DIR_USED),SPEF_DIR=$(SPEF_DIR_USED))
 PARASITICS_TEXT = $(if $(SPEF_DIR_USED),sign-off's extracted parasitics of each corner,the flow's extracted parasitics)
@@ -153,7 +167,7 @@ hold-doc:
 	$(need_run)
 	@$(MAKE) --no-print-directory -j2 $(HOLD_TABLES)
 	python3 scripts/hold_doc.py --run $(RUN) --layout $(FLOW_RESULTS)/6_final.def --output doc/hold_report.rst \
-	  --parasitics "$(PARASITICS_TEXT)" \
+	  --parasitics "$(PARASITICS_TEXT)" --budget $(HOLD_AREA_LIMIT) \
 	  $(HOLD_TABLES)
 
 define clock_log

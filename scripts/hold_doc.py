@@ -316,8 +316,12 @@ def main():
     parser.add_argument("--layout", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--parasitics", default="the flow's extracted parasitics")
+    parser.add_argument("--budget", type=float, default=BUDGET_PERCENT,
+                        help="share of the standard-cell area that hold buffers may take, in percent")
     parser.add_argument("tables", nargs="+")
     arguments = parser.parse_args()
+    global BUDGET_PERCENT
+    BUDGET_PERCENT = arguments.budget
     try:
         if not arguments.run.strip():
             raise InputError("no run named")
