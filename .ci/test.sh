@@ -1,30 +1,36 @@
 #!/usr/bin/env bash
-# Runs every CI step, keeps going after a failure, and ends with a count.
+# Runs every CI step, keeps going after a failure, and ends with a count. Steps that don't depend on each other
+# run side by side, each group in its own order.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 export QT_QPA_PLATFORM=offscreen
 mkdir -p build/ci
-
-passed=0
-failed=0
-failures=""
+results=build/ci/results.txt
+rm -f "$results"
+started=$SECONDS
 
 step() {
   local name="$1"
   shift
-  echo "=== $name"
   local start=$SECONDS
+  local verdict=FAIL
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL $name ($((SECONDS - start)) s)"
+    verdict=PASS
   fi
-  tail -n 25 "build/ci/$name.log"
+  echo "$verdict $name ($((SECONDS - start)) s, ended $((SECONDS - started)) s in)" >> "$results"
+  {
+    echo "=== $verdict $name ($((SECONDS - start)) s)"
+    tail -n 25 "build/ci/$name.log"
+  } > "build/ci/$name.tail"
+}
+
+# A step whose group stopped before it fails too.
+expect() {
+  for name in "$@"; do
+    grep -q " $name (" "$results" || echo "FAIL $name (never ran)" >> "$results"
+  done
 }
 
 # TOOLS
@@ -44,44 +50,83 @@ tools_present() {
 step tools tools_present
 
 # FUNCTION
-step function signoff run signoff/lar_router.toml --only lock,design,bench,coverage,mutants -j 12 \
-  --out build/signoff/ci-function
+# Beside the flow, on six cores.
+function_group() {
+  step function signoff run signoff/lar_router.toml --only lock,design,bench,coverage,mutants -j 6 \
+    --out build/signoff/ci-function
+}
 
-# FLOW TO PLACEMENT
-step flow_place make synth floorplan place
+# EARLY SIGN-OFF ON THE PLACED LAYOUT, FLOORPLAN AND SCAN RULES
+placed_group() {
+  step macro_lib make macro-lib
+  step early signoff run signoff/lar_router.toml --early build/flow/place.def
+  step floorplan_rules openroad -no_splash -exit scripts/check_floorplan.tcl
+  step floorplan_rules_fail_on_bad_input bash tests/check_floorplan_fails.sh
+}
 
-# FLOW THROUGH DETAILED ROUTING
-step flow_route make cts route eco final
+# HAND-OFF VIEWS OF RELEASE 1.0
+views_group() {
+  step views make views
+  step views_check make views-check
+  step views_check_fails_on_bad_input bash tests/views_check_fails.sh
+}
 
-# HAND-OFF VIEWS
-step views make views
-step views_check make views-check
-step views_check_fails_on_bad_input bash tests/views_check_fails.sh
+# NETLIST CHECKS OF RELEASE 1.0
+netlist_group() {
+  step equiv make equiv
+  step equiv_fails_on_bad_input bash tests/equiv_fails.sh
+  step scan_sim make scan-sim
+  step scan_sim_fails_on_bad_input bash tests/scan_sim_fails.sh
+  step xcheck make xcheck
+  step xcheck_fails_on_bad_input bash tests/xcheck_fails.sh
+}
 
-# LAYOUT CHECKS OF THE ROUTED BLOCK
-# Sign-off's own checks of the routed layout: an illegal macro, an unconnected supply, an unrouted net or a
-# router marker, or negative slack fails here unless signoff/pending lists it. Unconstrained endpoints and
-# exceptions that match nothing are judged by the early run below, on the same constraints; on the routed
-# block those two audits take over half an hour.
-step routed_layout signoff run signoff/lar_router.toml --only lock,macros,grid,routing,slack \
-  -j 12 --out build/signoff/ci-layout
+# LAYOUT CHECKS OF THE ROUTED BLOCKS
+# Sign-off's own checks of a routed layout: an illegal macro, an unconnected supply, an unrouted net or a router
+# marker, or negative slack fails here unless signoff/pending lists it. Unconstrained endpoints and exceptions
+# that match nothing are judged by the early run, on the same constraints; on the routed block those two audits
+# take over half an hour.
+release_layout_group() {
+  step routed_layout signoff run signoff/lar_router.toml --only lock,macros,grid,routing,slack \
+    -j 4 --out build/signoff/ci-layout
+}
 
-# NETLIST CHECKS
-step equiv make equiv
-step equiv_fails_on_bad_input bash tests/equiv_fails.sh
-step scan_sim make scan-sim
-step scan_sim_fails_on_bad_input bash tests/scan_sim_fails.sh
-step xcheck make xcheck
-step xcheck_fails_on_bad_input bash tests/xcheck_fails.sh
+# RELEASE 1.1: THE HOLD BUFFER RECOVERY ECO
+recovery_group() {
+  step recovery make recovery
+  step recovery_layout signoff run signoff/lar_router_recovery.toml --only lock,frozen,macros,grid,routing,slack \
+    -j 4 --out build/signoff/ci-recovery-layout &
+  step recovery_equiv make equiv FLOW_BUILD=build/recovery
+  step recovery_scan_sim make scan-sim FLOW_BUILD=build/recovery
+  wait
+}
 
-# EARLY SIGN-OFF ON THE PLACED LAYOUT
-step macro_lib make macro-lib
-step early signoff run signoff/lar_router.toml --early build/flow/place.def
+flow_group() {
+  step flow_place make synth floorplan place
+  grep -q "^PASS flow_place " "$results" || return
+  placed_group &
+  step flow_route make cts route eco final
+  grep -q "^PASS flow_route " "$results" || { wait; return; }
+  views_group &
+  netlist_group &
+  release_layout_group &
+  recovery_group &
+  wait
+}
 
-# FLOORPLAN AND SCAN RULES
-step floorplan_rules openroad -no_splash -exit scripts/check_floorplan.tcl
-step floorplan_rules_fail_on_bad_input bash tests/check_floorplan_fails.sh
+function_group &
+flow_group &
+wait
 
-echo "failed steps:${failures:- none}"
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+expect function flow_place macro_lib early floorplan_rules floorplan_rules_fail_on_bad_input flow_route \
+  views views_check views_check_fails_on_bad_input equiv equiv_fails_on_bad_input scan_sim \
+  scan_sim_fails_on_bad_input xcheck xcheck_fails_on_bad_input routed_layout recovery recovery_layout \
+  recovery_equiv recovery_scan_sim
+for tail in build/ci/*.tail; do
+  cat "$tail"
+done
+failures=$(grep -c "^FAIL " "$results")
+passes=$(grep -c "^PASS " "$results")
+cat "$results"
+echo "ci: $passes passed, $failures failed, $((SECONDS - started)) s"
+[ "$failures" -eq 0 ]
