@@ -172,3 +172,49 @@ Second review
        hold is met in capture at both corners, as in func and shift (worst
        over all modes +0.7 ps); run 007's three port registers that missed by
        4.5 ps no longer miss
+
+Release 1.0 review
+------------------
+
+Release 1.0 was reviewed for hand-off, CI and the layout's margins. Release
+1.1 (the hold buffer recovery ECO) takes the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The hand-off constraints are the project's SDC files, which source the
+       sign-off command's helper by its installed path to find each clock's
+       reference pin. Chip integration's timer has no such file, so the port
+       budgets count from the clock edge (func setup -99 ps, hold -166 ps at
+       the typical corner).
+     - high
+     - ``make views`` writes each mode's constraints with the reference pins
+       of the final layout written out, found with all three corners loaded,
+       and with no file sourced.
+     - ``make views-check`` loads the handed-off SDCs in a plain session and
+       fails one that sources a file or searches the mean arrival, or whose
+       reference pins are not in the netlist; tests/views_check_fails.sh sees
+       it fail on the project's own func SDC
+   * - T2
+     - CI runs its steps one after another, 85 minutes in the last trial,
+       and the ECO of release 1.1 adds a route and a layout check.
+     - medium
+     - The function checks run beside the flow, and the checks of each
+       routed layout beside each other, in groups that keep their own order.
+     - .ci/test.sh; the trial time is in the run record of release 1.1
+   * - T3
+     - Static IR drop rose from 1.47% (run 013) to 2.72% VDD (run 015), with
+       the worst points at the SRAM clock buffers ``clock_macro_23`` and
+       ``clock_macro_25`` beside the local store, leaving 0.28% of the 3%
+       budget.
+     - medium
+     - Not fixed: the recovery ECO keeps the clock tree. Spreading those
+       buffers, or a wider strap over them, is left to a layout change.
+     - README open items; sign-off's IR figure of release 1.1
