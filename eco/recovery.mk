@@ -14,6 +14,10 @@ RECOVERY_SIGNOFF = build/signoff/lar_router
 .PHONY: recovery recovery-select recovery-estimate
 recovery: $(RECOVERY_BUILD)/final.def
 
+# The checks and views of release 1.1 run with FLOW_BUILD set to the recovery build, where the flow's own stage
+# rules name the same files; the ECO's rules stand only beside the release build.
+ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(RECOVERY_BUILD)))
+
 $(RECOVERY_BUILD)/recovery.stamp: $(RECOVERY_INPUTS) flow_force
 	@mkdir -p $(@D)
 	@sha256sum $(RECOVERY_INPUTS) > $@.new
@@ -44,6 +48,7 @@ $(RECOVERY_BUILD)/final.def: $(RECOVERY_BUILD)/eco.def flow/macro_lib.tcl
 	QT_QPA_PLATFORM=offscreen PLACE_DEF=$@.tmp PICTURE=$(RECOVERY_BUILD)/final.png $(VIEW_TOOL) -no_splash -exit \
 	  flow/picture_final.tcl > $(RECOVERY_BUILD)/final.png.log 2>&1
 	mv $@.tmp $@
+endif
 
 # The list is chosen on sign-off's parasitics of the release layout and the hold report's nine tables of it
 # (make hold-doc), and is committed; this target makes it again.
