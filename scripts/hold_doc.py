@@ -311,6 +311,7 @@ def document(tables, run, source, layout, parasitics):
 
 
 def main():
+    global BUDGET_PERCENT
     parser = argparse.ArgumentParser(description="hold report document from the hold report's tables")
     parser.add_argument("--run", required=True)
     parser.add_argument("--layout", required=True)
@@ -320,7 +321,6 @@ def main():
                         help="share of the standard-cell area that hold buffers may take, in percent")
     parser.add_argument("tables", nargs="+")
     arguments = parser.parse_args()
-    global BUDGET_PERCENT
     BUDGET_PERCENT = arguments.budget
     try:
         if not arguments.run.strip():
