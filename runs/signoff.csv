@@ -13,3 +13,17 @@ lar_router,setup_slack_ns,0.006172
 lar_router,synth_cells,86126
 lar_router,timed_endpoints,163809
 lar_router,wire_length_um,1.05791e+06
+lar_router_recovery,bench_merge_gbps,400
+lar_router_recovery,cell_area_um2,17226.9
+lar_router_recovery,core_area_um2,44433.9
+lar_router_recovery,die_area_um2,45404.5
+lar_router_recovery,excepted_endpoints,280
+lar_router_recovery,exceptions,15
+lar_router_recovery,hold_slack_ns,0.006944
+lar_router_recovery,max_delays_ns,8.1497
+lar_router_recovery,period_ns,0.64
+lar_router_recovery,power_mw,160.707
+lar_router_recovery,setup_slack_ns,0.006835
+lar_router_recovery,synth_cells,86126
+lar_router_recovery,timed_endpoints,163809
+lar_router_recovery,wire_length_um,1.05186e+06
