@@ -38,6 +38,9 @@ Run    Stage reached         WNS (ps)           TNS (ps)     Hold (ps)     Overf
        release 1.0
 016    function checks,      same as 015        same as 015  same as 015   n/a        same as 015  same as 015   same as 015
        routed ECO again
+017    recovery ECO, GDS,    +6.8               0            +6.9          n/a        0,           86,126 synth  17,227 cells,
+       whole sign-off,                                                                0 opens                    45,404 die
+       release 1.1
 =====  ====================  =================  ===========  ============  =========  ===========  ============  =============================
 
 Run 014's whole sign-off passed every check of the design and failed only its record, which that run did not
@@ -45,6 +48,8 @@ write (``--record``). Run 015's whole sign-off, from a clean checkout, ended SIG
 release 1.0.
 Run 016 added the counter carry run (mutants 29 of 30 and 18 of 20) and ran the mended routed ECO again on run
 015's routed database, which wrote the same database.
+Run 017 took 8,359 hold buffers that no mode or corner needs out of release 1.0's final layout by an ECO (hold
+buffers 5.55% to 1.94% of cell area); its whole sign-off, of the ECO's own configuration, is release 1.1.
 
 Runs 004 to 006 used the netlist of run 001, before the RTL path fixes, to
 learn the flow's problems early. Run 008 repeats run 003's placement after run
