@@ -5,8 +5,10 @@ Orvieto-LAR integration notes
 netlist, LEF abstract, Liberty timing views and SPEF at the slow, typical and
 fast corners, the constraints of the func, shift and capture modes, the pin
 order and the Orvieto-LAR hold report (``make views``, ``make hold-doc``). The
-figures below are those of the final layout of run 015, release 1.0, routed
-from the frozen RTL.
+figures below are those of release 1.1 (run 017): the final layout of release
+1.0 (run 015), routed from the frozen RTL, with the hold buffers that no mode
+or corner needs taken out by an ECO. Where release 1.0's figure differs, it
+is given in parentheses.
 
 These notes give what the chip top must provide and respect. What each port
 and register does is in the Orvieto-LAR interface specification.
@@ -61,12 +63,12 @@ later than that mean moves the budget of its paths by the difference.
 .. include:: clock_insertion.rst
 
 Every tree lies within 60 ps over all its sinks, SRAM clock pins included, at
-both corners (core_clk 44.8 ps at the slow corner, its registers within
-25.0 ps). The SRAM clock pins are aimed 20 ps before the registers' mean at
+both corners (core_clk 44.9 ps at the slow corner; 44.8 ps in release 1.0,
+its registers within 25.0 ps). The SRAM clock pins are aimed 20 ps before the registers' mean at
 the slow corner, as the macros' 50 ps of hold needs, and lie within 18 ps of
 that aim. Sign-off's check that each clock's port registers
-lie within 32 ps of their mean passes on run 015 (core_clk 9.9 ps at the slow
-corner).
+lie within 32 ps of their mean passes on run 017 (core_clk 9.9 ps at the slow
+corner, as in release 1.0).
 
 Test clock
 ----------
@@ -77,7 +79,8 @@ five pins at once, so the block assumes that the five pins switch at the same
 time, within the 8 ps hold uncertainty that the constraints carry. The five
 trees inside the block differ by the spread in the second table above, which
 the hold repair in shift and capture has already covered. The top must add
-nothing to it. Sign-off found +7.8 ps of hold slack at worst on run 015, so
+nothing to it. Sign-off found +6.9 ps of hold slack at worst on run 017 (+7.8
+ps in release 1.0), so
 any difference between the five pins beyond the uncertainty comes off that
 margin.
 
@@ -193,29 +196,30 @@ Power
 -----
 
 The supply pins are the block's VDD and VSS straps on M7, 14 of each, in the
-gaps between the key-distribution blockages. The block takes 161.5 mW from its
-0.7 V supply on the testbench's sustained workload, about 231 mA (sign-off's
-power check on run 015).
+gaps between the key-distribution blockages. The block takes 160.7 mW from its
+0.7 V supply on the testbench's sustained workload, about 230 mA (sign-off's
+power check on run 017; 161.5 mW in release 1.0).
 
 Static IR drop must stay within 3% of the supply on each rail. Sign-off's IR
-check on run 015, static and with ideal supplies at the block's M7 pins,
+check on run 017, static and with ideal supplies at the block's M7 pins,
 measured the block's own drop:
 
 ====  =================  ==========================
 Rail  Block's own drop   Left of 3% for the top
 ====  =================  ==========================
-VDD   2.72% (19.0 mV)    0.28% (2.0 mV)
-VSS   2.64% (18.5 mV)    0.36% (2.5 mV)
+VDD   2.71% (19.0 mV)    0.29% (2.0 mV)
+VSS   2.63% (18.4 mV)    0.37% (2.6 mV)
 ====  =================  ==========================
 
 Where the chip's 3% is counted from its supply to the cells, the top's own
 drop down to the block's M7 straps must stay within what is left.
 Run 013's layout of the same RTL measured 1.47% and 1.15%. The rise came with
 run 014's clock tree, whose SRAM clock buffers now include large ones beside
-their taps: sign-off puts the worst points of run 015 at two of them
+their taps: sign-off puts the worst points of runs 015 and 017 at two of them
 (``clock_macro_23`` on VDD, ``clock_macro_25`` on VSS), beside the local store
-banks. Spreading those buffers was not tried, so the block's share may still
-come down.
+banks. Release 1.0 measured 2.72% and 2.64%. The recovery ECO keeps the clock
+tree, and spreading those buffers was not tried, so the block's share may
+still come down.
 
 The SRAM macros are taken at 2.5 mW each for power and IR, 105 mW for all 42.
 The kit's macro Liberty gives each clock pin 1.345 pJ a transition, about
