@@ -174,6 +174,27 @@ Mutants caught (all benches)                       29 of 30, 18 of 20 (run 016) 
 The clock figures differ by at most 0.1 ps: the tree is the release's, and only the joined nets and the
 neighbours that the router moved were extracted anew.
 
+CI trial
+--------
+
+A clean clone of commit d261659 ran ``.ci/run`` with an empty HOME (the first attempt was stopped three
+minutes in, while the sign-off above held most of the memory, and started again). It passed all 22 steps in
+36 minutes (2,170 s), against 85 minutes for the 18 sequential steps of run 016. The function checks (712 s)
+ran beside the flow, and after routing the views, the netlist checks, sign-off's layout checks of each release
+and the recovery ECO ran side by side::
+
+   PASS flow_place (60 s, ended 60 s in)
+   PASS function (712 s, ended 712 s in)
+   PASS flow_route (1018 s, ended 1078 s in)
+   PASS recovery (61 s, ended 1139 s in)
+   PASS recovery_equiv (54 s, ended 1193 s in)
+   PASS routed_layout (1053 s, ended 2131 s in)
+   PASS recovery_layout (1031 s, ended 2170 s in)
+   ci: 22 passed, 0 failed, 2170 s
+
+The longest chain is now the flow and sign-off's layout check of release 1.0. The clean clone's final DEFs of
+both releases are byte for byte those of the working build that sign-off judged.
+
 What was not checked
 --------------------
 
