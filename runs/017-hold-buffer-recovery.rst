@@ -174,6 +174,23 @@ Mutants caught (all benches)                       29 of 30, 18 of 20 (run 016) 
 The clock figures differ by at most 0.1 ps: the tree is the release's, and only the joined nets and the
 neighbours that the router moved were extracted anew.
 
+Release bars
+------------
+
+``signoff run signoff/lar_router_recovery.toml --release`` then ran on commit 8591972 and the same build, from
+a clone inside the project's folder so that the lock was compared, from 23:34 to 00:27 UTC (53 minutes)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 424 s
+   PASS  slack        54 of 54 items passed, 654 s
+   PASS  mutants      2 of 2 items passed, 1184 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS lar_router_recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+At a release the mutants count the short runs alone: 17 of 20 in control logic (at least 70%). The SHA-256 of
+each of the run's 33 inputs in the repository equals the file of the tagged commit.
+
 CI trial
 --------
 
@@ -202,7 +219,6 @@ What was not checked
   that build. A clean checkout's ``make signoff``, which now builds and judges both releases in turn, was not
   run; release 1.0's configuration was not run whole again. Its ``parasitics`` and ``slack`` checks on the
   rebuilt release layout gave the same setup (+6.2 ps) and hold (+7.8 ps) as run 015.
-- The release bars (``--release``) were not applied to release 1.1 in this run, so it is not tagged.
 - The selection's sessions time the joined nets without wires, so they do not see the setup that a driver loses
   to the joined net's wire; the 25 ps setup guard at each driver stands in, and sign-off's setup on the routed
   ECO (+6.8 ps, from +6.2) confirms it for this list only.
