@@ -41,6 +41,10 @@ def number(text, where):
     return value
 
 
+# The documents that make writes from the layout; a run may write them side by side.
+GENERATED_DOCUMENTS = ("doc/hold_report.rst", "doc/clock_insertion.rst", "doc/scan_chains.rst")
+
+
 # TABLES
 def read_table(path):
     if not os.path.isfile(path):
@@ -139,8 +143,8 @@ def commit(output):
         return result.stdout.strip()
 
     head = git("rev-parse", "--short=10", "HEAD")
-    # The generated files themselves do not make the tree dirty.
-    inside = [os.path.relpath(path) for path in output]
+    # The generated documents, this one's and those written beside it, do not make the tree dirty.
+    inside = [os.path.relpath(path) for path in output] + list(GENERATED_DOCUMENTS)
     changed = git("status", "--porcelain", "--untracked-files=no", "--", ".",
                   *[f":(exclude){path}" for path in inside if not path.startswith("..")])
     return head + (" (dirty)" if changed else "")

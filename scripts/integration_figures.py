@@ -17,6 +17,10 @@ class InputError(Exception):
     pass
 
 
+# The documents that make writes from the layout; a run may write them side by side.
+GENERATED_DOCUMENTS = ("doc/hold_report.rst", "doc/clock_insertion.rst", "doc/scan_chains.rst")
+
+
 # CLOCK REPORT LOGS
 def read_clock_log(path):
     if not os.path.isfile(path):
@@ -124,8 +128,8 @@ def commit(outputs):
         return result.stdout.strip()
 
     head = git("rev-parse", "--short=10", "HEAD")
-    # The generated files themselves do not make the tree dirty.
-    inside = [os.path.relpath(path) for path in outputs]
+    # The generated documents, this one's and those written beside it, do not make the tree dirty.
+    inside = [os.path.relpath(path) for path in outputs] + list(GENERATED_DOCUMENTS)
     changed = git("status", "--porcelain", "--untracked-files=no", "--", ".",
                   *[f":(exclude){path}" for path in inside if not path.startswith("..")])
     return head + (" (dirty)" if changed else "")
