@@ -8,7 +8,9 @@ order and the Orvieto-LAR hold report (``make views``, ``make hold-doc``). The
 figures below are those of release 1.1 (run 017): the final layout of release
 1.0 (run 015), routed from the frozen RTL, with the hold buffers that no mode
 or corner needs taken out by an ECO. Where release 1.0's figure differs, it
-is given in parentheses.
+is given in parentheses. Run 018 rebuilt both releases from a clean checkout
+and measured these figures again with the same values. The generated clock
+insertion, scan chain and hold tables name that run.
 
 These notes give what the chip top must provide and respect. What each port
 and register does is in the Orvieto-LAR interface specification.

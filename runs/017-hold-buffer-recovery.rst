@@ -218,7 +218,8 @@ What was not checked
 - Run 017 ran in the working build folder, not from a clean checkout: the layouts and the sign-off above are of
   that build. A clean checkout's ``make signoff``, which now builds and judges both releases in turn, was not
   run; release 1.0's configuration was not run whole again. Its ``parasitics`` and ``slack`` checks on the
-  rebuilt release layout gave the same setup (+6.2 ps) and hold (+7.8 ps) as run 015.
+  rebuilt release layout gave the same setup (+6.2 ps) and hold (+7.8 ps) as run 015. Run 018 later ran both
+  configurations whole, from a clean checkout.
 - The selection's sessions time the joined nets without wires, so they do not see the setup that a driver loses
   to the joined net's wire; the 25 ps setup guard at each driver stands in, and sign-off's setup on the routed
   ECO (+6.8 ps, from +6.2) confirms it for this list only.

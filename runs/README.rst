@@ -41,6 +41,9 @@ Run    Stage reached         WNS (ps)           TNS (ps)     Hold (ps)     Overf
 017    recovery ECO, GDS,    +6.8               0            +6.9          n/a        0,           86,126 synth  17,227 cells,
        whole sign-off,                                                                0 opens                    45,404 die
        release 1.1
+018    clean checkout, both  1.0 +6.2,          0            1.0 +7.8,     n/a        0,           86,126 synth  as 015 and 017
+       releases, GDS, whole  1.1 +6.8                        1.1 +6.9                 0 opens
+       sign-off of each
 =====  ====================  =================  ===========  ============  =========  ===========  ============  =============================
 
 Run 014's whole sign-off passed every check of the design and failed only its record, which that run did not
@@ -50,6 +53,8 @@ Run 016 added the counter carry run (mutants 29 of 30 and 18 of 20) and ran the 
 015's routed database, which wrote the same database.
 Run 017 took 8,359 hold buffers that no mode or corner needs out of release 1.0's final layout by an ECO (hold
 buffers 5.55% to 1.94% of cell area); its whole sign-off, of the ECO's own configuration, is release 1.1.
+Run 018 ran ``make signoff`` from a clean checkout of the ``v1.1`` commit: it rebuilt both releases' layouts byte
+for byte and ended SIGNOFF PASS on each configuration, with every project report passing.
 
 Runs 004 to 006 used the netlist of run 001, before the RTL path fixes, to
 learn the flow's problems early. Run 008 repeats run 003's placement after run
