@@ -119,6 +119,13 @@ are the figures and points of run 017.
 After the release bars had run, the generated documents were written again with the mended generators
 (commit d5eed52), in 17 minutes. That run read the parasitics that the release run had extracted again.
 
+CI trial
+--------
+
+A clean clone of commit 15a1110 ran ``.ci/run`` with an empty HOME and passed all 22 steps in 41 minutes
+(2,446 s). The longest chain was again the flow and sign-off's layout check of release 1.0 (routed layout
+1,208 s, ended 2,440 s in).
+
 What was not checked
 --------------------
 
