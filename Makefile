@@ -8,12 +8,13 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 include eco/recovery.mk
+include eco/spares.mk
 
 # Share of the standard-cell area that hold buffers may take: release 1.0's budget, and 2.8% for release 1.1.
 HOLD_AREA_LIMIT ?= 7.0
 export HOLD_AREA_LIMIT
 
-.PHONY: help bench mutants model ci picture picture-final signoff macro-lib views views-check
+.PHONY: help bench mutants model ci picture picture-final picture-release signoff macro-lib views views-check
 
 help:
 	@echo "make ci          what CI runs: function checks, flow to placement, netlist checks, early sign-off, floorplan and scan rules"
@@ -27,9 +28,12 @@ help:
 	@echo "make hold-doc RUN=N   doc/hold_report.rst from the final layout of run N, every mode at three corners"
 	@echo "make integration-figures RUN=N   clock insertion and scan chain tables that doc/integration.rst includes"
 	@echo "make synth | floorplan | place"
-	@echo "make signoff RUN=N   release 1.0 from a clean checkout to GDS, the recovery ECO on it (release 1.1), the whole"
-	@echo "                     sign-off of both, the project's checks and views of both, and the documents of 1.1"
+	@echo "make signoff RUN=N   release 1.0 from a clean checkout to GDS, both ECOs on it (releases 1.1 and 1.2), the whole"
+	@echo "                     sign-off, the project's checks, views and documents of 1.2, and 1.0 and 1.1 judged whole"
+	@echo "                     again only where an input of theirs differs from the run that signed them off"
 	@echo "make recovery    release 1.1: the hold buffer recovery ECO on release 1.0's final layout, in build/recovery"
+	@echo "make spares      release 1.2: the spare-cell ECO on release 1.1's final layout, in build/spares"
+	@echo "make spare-report  spare count, area, mix, ties and reach of the final layout (FLOW_BUILD=build/spares)"
 	@echo "make views       hand-off views of the final layout: GDS, netlist, LEF, Liberty and SPEF a corner, SDCs, pins"
 	@echo "make views-check read the views back and compare the timing models with the flat block"
 
@@ -60,22 +64,43 @@ picture-final: $(FLOW_BUILD)/final.png
 	mkdir -p doc/images
 	convert $< -resize 800x -strip doc/images/lar_router_final.png
 
+# The README's opening picture: macros, standard cells and the spare clusters of a release's routed layout.
+RELEASE_DEF ?= $(SPARES_RESULTS)/6_final.def
+picture-release: $(RELEASE_DEF)
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLACE_DEF=$< PICTURE=$<.png $(VIEW_TOOL) -no_splash -exit flow/picture_release.tcl \
+	  > $<.png.log 2>&1
+	grep "^Spare cells:" $<.png.log
+	convert $<.png -resize 800x -strip doc/images/lar_router_release.png
+
 # SIGN-OFF
 # Rebuilds the layout to GDS from the committed files, then runs the whole sign-off and the project's own checks.
 # Every check runs even where an earlier one fails, and the target fails if any of them did. The project's checks
 # and views run beside the sign-off in three groups, each in its own order; the generated documents come after
 # it, since they read its extracted parasitics.
 .PHONY: signoff-run signoff-checks signoff-targets signoff-views
-# Release 1.0's layout is built and judged first, then the recovery ECO on it is applied and judged as release 1.1,
-# whose layout the generated documents and the hand-off describe.
+# The newest release is judged whole. Each older release is judged whole again only when a file that its sign-off
+# read has changed since the run in signoff/released/ that signed it off; otherwise its rebuilt layout, netlists and
+# every other input are shown to equal those of that run.
 RECOVERY_SETTINGS = FLOW_BUILD=$(RECOVERY_BUILD) CONFIG=signoff/lar_router_recovery.toml \
   SIGNOFF_NAME=lar_router_recovery HOLD_AREA_LIMIT=2.8
+SPARES_SETTINGS = FLOW_BUILD=$(SPARES_BUILD) CONFIG=signoff/lar_router_spares.toml \
+  SIGNOFF_NAME=lar_router_spares HOLD_AREA_LIMIT=2.8
+RELEASE_JUDGE = $(MAKE) -k -j4 signoff-run signoff-checks signoff-targets signoff-views
 signoff:
 	$(MAKE) synth floorplan place cts route eco final
 	$(MAKE) recovery
-	status=0; $(MAKE) -k -j4 signoff-run signoff-checks signoff-targets signoff-views || status=1; \
-	  $(MAKE) -k -j4 signoff-run signoff-checks signoff-targets signoff-views $(RECOVERY_SETTINGS) || status=1; \
-	  $(MAKE) -k -j2 hold-doc integration-figures RUN=$(RUN) $(RECOVERY_SETTINGS) || status=1; exit $$status
+	$(MAKE) spares
+	status=0; \
+	  $(RELEASE_JUDGE) $(SPARES_SETTINGS) || status=1; \
+	  $(MAKE) spare-report $(SPARES_SETTINGS) || status=1; \
+	  $(MAKE) -k -j2 hold-doc integration-figures RUN=$(RUN) $(SPARES_SETTINGS) || status=1; \
+	  FLOW_BUILD=$(SPARES_BUILD) bash tests/hold_doc_fails.sh || status=1; \
+	  python3 scripts/release_manifest.py check signoff/released/lar_router_recovery.sha256 || \
+	    { $(RELEASE_JUDGE) $(RECOVERY_SETTINGS) || status=1; }; \
+	  python3 scripts/release_manifest.py check signoff/released/lar_router.sha256 || \
+	    { $(RELEASE_JUDGE) || status=1; }; \
+	  exit $$status
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) --record
@@ -208,6 +233,7 @@ views:
 	rm -f $(VIEWS)/lar_router* $(VIEWS)/SHA256SUMS
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/lar_router.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/lar_router.v
+	python3 scripts/spare_report.py --list $(VIEWS)/lar_router_spares.tsv $(FLOW_RESULTS)/6_final.def
 	cp $(foreach mode,$(VIEW_MODES),constraints/lar_router_$(mode).sdc) $(VIEWS)/
 	@for mode in $(VIEW_MODES); do if [ -f $(FLOW_RESULTS)/$$mode.sdc ] && \
 	  ! cmp -s constraints/lar_router_$$mode.sdc $(FLOW_RESULTS)/$$mode.sdc; then \
@@ -233,4 +259,7 @@ views-check:
 	for corner in $(VIEW_CORNERS); do \
 	  check flat_$$corner PART=flat CORNER=$$corner; check model_$$corner PART=model CORNER=$$corner; done; \
 	for mode in $(VIEW_MODES); do check constraints_$$mode PART=constraints MODE=$$mode; done; \
+	log=$(VIEWS_CHECK)/spares.log; \
+	  python3 scripts/spare_report.py --compare $(VIEWS)/lar_router_spares.tsv $(FLOW_RESULTS)/6_final.def > $$log 2>&1 \
+	  || status=1; grep -E "^(PASS|FAIL) " $$log || { echo "FAIL $$log: no result"; status=1; }; \
 	echo "views-check: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; exit $$status

@@ -64,13 +64,6 @@ placed_group() {
   step floorplan_rules_fail_on_bad_input bash tests/check_floorplan_fails.sh
 }
 
-# HAND-OFF VIEWS OF RELEASE 1.0
-views_group() {
-  step views make views
-  step views_check make views-check
-  step views_check_fails_on_bad_input bash tests/views_check_fails.sh
-}
-
 # NETLIST CHECKS OF RELEASE 1.0
 netlist_group() {
   step equiv make equiv
@@ -81,23 +74,45 @@ netlist_group() {
   step xcheck_fails_on_bad_input bash tests/xcheck_fails.sh
 }
 
-# LAYOUT CHECKS OF THE ROUTED BLOCKS
-# Sign-off's own checks of a routed layout: an illegal macro, an unconnected supply, an unrouted net or a router
+# OLDER RELEASES
+# A signed-off release's layout is judged again only when an input of its sign-off differs from the run that
+# signed it off: the rebuilt DEF, netlists, GDS (without its dates), constraints, RTL, bench or configuration.
+judge_older() {
+  local name=$1
+  shift
+  if python3 scripts/release_manifest.py check "signoff/released/$name.sha256"; then
+    return 0
+  fi
+  signoff run "signoff/$name.toml" --only "$@" -j 4 --out "build/signoff/ci-$name"
+}
+
+recovery_group() {
+  step recovery make recovery
+  grep -q "^PASS recovery " "$results" || return
+  step recovery_layout judge_older lar_router_recovery lock,frozen,macros,grid,routing,slack &
+  step recovery_equiv make equiv FLOW_BUILD=build/recovery
+  step recovery_scan_sim make scan-sim FLOW_BUILD=build/recovery
+  wait
+  spares_group
+}
+
+# RELEASE 1.2: THE SPARE-CELL ECO AND ITS HAND-OFF VIEWS
+# Sign-off's own checks of the routed layout: an illegal macro, an unconnected supply, an unrouted net or a router
 # marker, or negative slack fails here unless signoff/pending lists it. Unconstrained endpoints and exceptions
 # that match nothing are judged by the early run, on the same constraints; on the routed block those two audits
 # take over half an hour.
-release_layout_group() {
-  step routed_layout signoff run signoff/lar_router.toml --only lock,macros,grid,routing,slack \
-    -j 4 --out build/signoff/ci-layout
-}
-
-# RELEASE 1.1: THE HOLD BUFFER RECOVERY ECO
-recovery_group() {
-  step recovery make recovery
-  step recovery_layout signoff run signoff/lar_router_recovery.toml --only lock,frozen,macros,grid,routing,slack \
-    -j 4 --out build/signoff/ci-recovery-layout &
-  step recovery_equiv make equiv FLOW_BUILD=build/recovery
-  step recovery_scan_sim make scan-sim FLOW_BUILD=build/recovery
+spares_group() {
+  step spares make spares
+  grep -q "^PASS spares " "$results" || return
+  step spares_layout signoff run signoff/lar_router_spares.toml --only lock,frozen,macros,grid,routing,slack \
+    -j 8 --out build/signoff/ci-spares-layout &
+  step spare_report make spare-report FLOW_BUILD=build/spares
+  step spare_report_fails_on_bad_input bash tests/spare_report_fails.sh
+  step spares_equiv make equiv FLOW_BUILD=build/spares
+  step spares_scan_sim make scan-sim FLOW_BUILD=build/spares
+  step views make views FLOW_BUILD=build/spares
+  step views_check make views-check FLOW_BUILD=build/spares
+  step views_check_fails_on_bad_input env FLOW_BUILD=build/spares bash tests/views_check_fails.sh
   wait
 }
 
@@ -107,9 +122,8 @@ flow_group() {
   placed_group &
   step flow_route make cts route eco final
   grep -q "^PASS flow_route " "$results" || { wait; return; }
-  views_group &
   netlist_group &
-  release_layout_group &
+  step routed_layout judge_older lar_router lock,macros,grid,routing,slack &
   recovery_group &
   wait
 }
@@ -119,9 +133,9 @@ flow_group &
 wait
 
 expect function flow_place macro_lib early floorplan_rules floorplan_rules_fail_on_bad_input flow_route \
-  views views_check views_check_fails_on_bad_input equiv equiv_fails_on_bad_input scan_sim \
-  scan_sim_fails_on_bad_input xcheck xcheck_fails_on_bad_input routed_layout recovery recovery_layout \
-  recovery_equiv recovery_scan_sim
+  equiv equiv_fails_on_bad_input scan_sim scan_sim_fails_on_bad_input xcheck xcheck_fails_on_bad_input \
+  routed_layout recovery recovery_layout recovery_equiv recovery_scan_sim spares spares_layout spare_report \
+  spare_report_fails_on_bad_input spares_equiv spares_scan_sim views views_check views_check_fails_on_bad_input
 for tail in build/ci/*.tail; do
   cat "$tail"
 done

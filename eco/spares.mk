@@ -1,0 +1,54 @@
+# SPARE CELLS
+# Release 1.2 is an ECO on release 1.1's final database: the fillers come out, the spare clusters of
+# eco/spare_clusters.tsv are placed with every other cell held, their tie nets are routed and the fillers laid
+# again, in a build folder of its own. Releases 1.0 and 1.1 stay as their own rules leave them.
+SPARES_BUILD = build/spares
+SPARES_RESULTS = $(SPARES_BUILD)/orfs/results/asap7/lar_router/base
+SPARES_ORFS = $(ORFS) FLOW_BUILD=$(SPARES_BUILD)
+SPARES_INPUTS = $(RECOVERY_RESULTS)/6_final.odb $(RECOVERY_RESULTS)/6_final.sdc $(RECOVERY_RESULTS)/hold_buffers.tsv \
+  $(FUNC_SDC) flow/config.mk eco/spares.tcl eco/spare_mix.tsv eco/spare_clusters.tsv
+
+.PHONY: spares spares-plan spare-report
+spares: $(SPARES_BUILD)/final.def
+
+ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(SPARES_BUILD)))
+
+$(SPARES_BUILD)/spares.stamp: $(RECOVERY_BUILD)/final.def flow_force
+	@mkdir -p $(@D)
+	@sha256sum $(SPARES_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SPARES_BUILD)/eco.def: $(SPARES_BUILD)/spares.stamp
+	rm -rf $(SPARES_BUILD)/orfs
+	mkdir -p $(SPARES_RESULTS)
+	cp $(RECOVERY_RESULTS)/6_final.odb $(SPARES_RESULTS)/5_5_release.odb
+	cp $(RECOVERY_RESULTS)/6_final.sdc $(SPARES_RESULTS)/5_route.sdc
+	cp $(RECOVERY_RESULTS)/hold_buffers.tsv $(SPARES_RESULTS)/hold_buffers.tsv
+	cp $(FUNC_SDC) $(SPARES_RESULTS)/func.sdc
+	SPARE_MIX=$(CURDIR)/eco/spare_mix.tsv SPARE_PLAN=$(CURDIR)/eco/spare_clusters.tsv ECO_INPUT=5_5_release \
+	  ECO_OUTPUT=5_route $(SPARES_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/spares.tcl RUN_LOG_NAME_STEM=5_5_spares > /dev/null
+	test -f $(SPARES_RESULTS)/5_route.odb
+	grep -h "^Spares:" $(SPARES_BUILD)/orfs/logs/asap7/lar_router/base/5_5_spares.log
+	SAVE_ODB=$(SPARES_RESULTS)/5_route.odb SAVE_DEF=$@.tmp $(PNR_CMD) flow/save_def.tcl > $@.log 2>&1
+	mv $@.tmp $@
+
+# As the frozen flow's final stage, in the spares build.
+$(SPARES_BUILD)/final.def: $(SPARES_BUILD)/eco.def flow/macro_lib.tcl
+	$(SPARES_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	-$(SPARES_ORFS) do-6_report
+	test $(SPARES_RESULTS)/6_final.def -nt $(SPARES_RESULTS)/6_1_fill.odb
+	$(SPARES_ORFS) do-gds
+	tclsh flow/macro_lib.tcl $(MACRO_LIB) $(SPARES_BUILD)/macro/fakeregfile_128x64.lib
+	cp $(SPARES_RESULTS)/6_final.def $@.tmp
+	QT_QPA_PLATFORM=offscreen PLACE_DEF=$@.tmp PICTURE=$(SPARES_BUILD)/final.png $(VIEW_TOOL) -no_splash -exit \
+	  flow/picture_final.tcl > $(SPARES_BUILD)/final.png.log 2>&1
+	mv $@.tmp $@
+endif
+
+# The plan is made from release 1.1's final layout and committed; this target makes it again.
+spares-plan: $(RECOVERY_BUILD)/final.def
+	python3 eco/plan_spares.py --def $(RECOVERY_RESULTS)/6_final.def --mix eco/spare_mix.tsv --output eco/spare_clusters.tsv
+
+# Count, area, mix, ties and reach of the spares in the final layout.
+spare-report:
+	python3 scripts/spare_report.py $(FLOW_RESULTS)/6_final.def
