@@ -63,6 +63,9 @@ module scan_shift_tb;
   int length [CHAINS];
   bit inverts [CHAINS];
   int scan_flops;
+  int spare_flops;     // spare_*, outside the chains
+  int spare_stitched;  // spare flops found on a chain
+  int spare_untied;    // spare flops whose SI or SE is not tied off
   int longest;
   int fill_cycles;
   int total_cycles;
@@ -98,6 +101,10 @@ module scan_shift_tb;
     if (!$value$plusargs("scan_flops=%d", scan_flops)) begin
       $fatal(1, "no scan flop count");
     end
+    if (!$value$plusargs("spare_flops=%d", spare_flops) || !$value$plusargs("spare_stitched=%d", spare_stitched) ||
+        !$value$plusargs("spare_untied=%d", spare_untied)) begin
+      $fatal(1, "no spare flop counts");
+    end
     fill_cycles = longest + 8;
     total_cycles = fill_cycles + longest + 64;
 
@@ -131,9 +138,15 @@ module scan_shift_tb;
                compared[chain], mismatches[chain]);
       failures += mismatches[chain] || !length[chain];
     end
-    if (stitched != scan_flops) begin
-      $display("FAIL %0d of %0d scan flops on the chains", stitched, scan_flops);
+    if (stitched - spare_stitched != scan_flops) begin
+      $display("FAIL %0d of %0d scan flops on the chains", stitched - spare_stitched, scan_flops);
       failures++;
+    end
+    if (spare_stitched || spare_untied) begin
+      $display("FAIL spare flops: %0d of %0d on a chain, %0d not tied off", spare_stitched, spare_flops, spare_untied);
+      failures++;
+    end else if (spare_flops) begin
+      $display("PASS spare flops: %0d outside the chains, SI and SE tied off", spare_flops);
     end
     if (failures) begin
       $error("scan shift: %0d failures", failures);

@@ -14,9 +14,10 @@ back = {}
 for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
     kind = match.group(1)
     pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\((.*?)\)\s*(?:,|$)", match.group(3), re.S)}
-    if kind.startswith("SDFH"):
+    # Spare cells leave their outputs open.
+    if kind.startswith("SDFH") and "QN" in pins:
         back[pins["QN"]] = (match, pins["SI"])
-    elif re.match(r"(BUF|HB\dx|INV)", kind):
+    elif re.match(r"(BUF|HB\dx|INV)", kind) and "Y" in pins:
         back[pins["Y"]] = (None, pins["A"])
 back.update({target: (None, source) for target, source in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;", text, re.M)})
 
