@@ -192,6 +192,11 @@ held low, and ``scan_out`` is then undefined. Each scan output has a buffer of
 its own. The chains were stitched by location, each starting and ending near
 the scan pins on the south edge.
 
+The spare flops that release 1.2 adds (``spare_*``) are outside the 16 chains,
+because stitching them in would reorder the chains of the signed-off layout.
+Their scan inputs and scan enables are tied low, and the scan shift simulation
+names them as an exception instead of counting them as chain flops.
+
 .. include:: scan_chains.rst
 
 Power
@@ -256,6 +261,54 @@ Link flow control
 - The next device must answer each request at most once. A late duplicate that
   arrives after its tag has been reused would be taken as the answer to the
   tag's next owner.
+
+Metal-only changes
+------------------
+
+Release 1.2 carries 81 clusters of spare cells over the whole standard-cell
+area, so that a late functional fix can be made in metal alone. Every
+cluster holds the same cells, all in the RVT flavour that three quarters of
+the block's logic uses:
+
+==========================================  ===================
+Cells                                       In each cluster
+==========================================  ===================
+``INVx1``, ``INVx4``, ``BUFx2``, ``BUFx4``  2 each
+``NAND2x1``, ``NOR2x1``                     2 each
+``AOI21x1``, ``OAI21x1``, ``AOI22x1``,      1 each
+``OAI22x1``, ``XOR2x2``, ``XNOR2x2``
+``AO22x1`` (2:1 select with an inverter)    2
+``SDFHx1``, the block's scan flip-flop      2
+``ICGx1``, the block's clock gate           1
+``TIELOx1``                                 4
+==========================================  ===================
+
+The views hold the spare list, ``lar_router_spares.tsv``, with each spare's
+instance, cell, cluster, origin and orientation; ``make views-check``
+compares it with the final DEF. Spares are named
+``spare_<cluster>_<cell>_<n>`` (``spare_c07_nand2_1``), so a query on
+``spare_*`` finds them all, and a cluster's tie nets are
+``spare_<cluster>_low_<n>``. Every row site lies within 30 um of a whole
+cluster, counted as ``|dx| + |dy|`` to the cluster's farthest cell.
+
+Every spare input is tied low through a tie cell of its own cluster: the
+flip-flops' ``D``, ``SI``, ``SE`` and ``CLK``, and the clock gate's ``ENA``,
+``SE`` and ``CLK``. The outputs are open. Spares, tie cells and tie nets are
+marked dont_touch in the database, so repair and a later ECO must keep them.
+
+A metal-only change keeps every cell and filler where it is and may use M1 to
+M7. On M7 it must stay out of the 15 key-distribution columns, which belong
+to the top. A spare flip-flop joins a clock by lifting its ``CLK`` from the
+tie net and connecting it to a leaf net of the same domain's tree, the net
+that clocks a register next to the cluster. For a gated register, the
+cluster's ``ICGx1`` takes the leaf net on ``CLK``, the enable on ``ENA`` and
+``scan_en`` on ``SE``, and its ``GCLK`` clocks the flip-flop. The extra load
+moves the leaf net's other sinks by a few picoseconds, so the change must be
+timed again in every mode and corner.
+
+The spare flip-flops stay outside the scan chains (see Scan chains), so a
+spare flip-flop taken into use is not scanned unless the change also threads
+it into a chain, which needs new test patterns.
 
 Estimates
 ---------

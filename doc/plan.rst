@@ -261,6 +261,11 @@ stage. Flops are swapped to scan flops after the floorplan and stitched by
 location after the first global placement. In ``shift`` the five trees run
 from one test clock, so they are built to one common insertion target.
 
+The spare flops of release 1.2 (``spare_*``) stay outside the 16 chains,
+because stitching them in would reorder the chains of the signed-off layout.
+The scan shift simulation names them as an exception and fails if one of them
+sits on a chain or has its scan input or scan enable untied.
+
 Floorplan
 ---------
 
@@ -349,6 +354,41 @@ Hold buffers must stay under 7% of standard-cell area. Each one is attributed
 to a cause (crossing, macro pin, scan, I/O) by the endpoints it serves, and the
 hold report gives the area per corner, mode and cause. SLVT cells stay at or
 under 25% of cells.
+
+Spare cells
+-----------
+
+Release 1.2 adds spare clusters to release 1.1's routed layout, by an ECO
+that keeps every other cell where it is, so that a late fix can be made in
+metal alone. The mix of a cluster follows the block's own cell use and what a
+small fix needs: inverters and buffers in two drive strengths, NAND2, NOR2,
+AOI21, OAI21, AOI22, OAI22, XOR2 and XNOR2, two AO22 for a 2:1 select (the
+library has no mux), two of the block's scan flip-flops (``SDFHx1``, 23,191 of
+its 24,982 registers in release 1.1) and one of its clock gates (``ICGx1``).
+All are RVT, the flavour of 75,554 of release 1.1's 102,039 logic cells. Four
+``TIELOx1`` cells tie a cluster's 53 inputs, so that no tie net has more than
+14 loads. A cluster has 23 spares and 4 tie cells, 3.237 um2.
+
+Every row site must lie within 30 um, counted as ``|dx| + |dy|``, of a whole
+cluster, that is of the cluster's farthest cell. Placed by legalization next
+to their centre, a cluster's cells spread up to about 6.5 um from it, so a
+centre must lie within about 24 um of every site. The centres start from a
+staggered lattice, rows 17 um apart with points 34 um apart along a row and
+every other row offset by 17 um. Its covering radius in ``|dx| + |dy|`` is 17
+um, one point for every 578 um2. Each point may move up to 5 um to the spot
+with the least logic density and routing use around it that still has one and
+a half times a cluster's area of filler and decap to clear, which keeps
+within the 24 um. A point that falls on a macro is dropped, and a centre is
+added wherever a site would otherwise lie farther than 24 um. Six were added
+so, four in the strip under the southern macro row and two on the west edge.
+
+This gives 81 clusters: 1,863 spares and 324 tie cells, 262.2 um2, which is
+1.52% of release 1.1's 17,226.9 um2 of standard cells (the aim was 1% to 2%).
+Around the chosen centres the logic fills 43% of the rows against 58% over
+the block, and the routing uses 16% of the M2 to M7 tracks against 27%
+(``eco/plan_spares.py`` on release 1.1's final DEF). Of the 81 clusters, 24
+stand where the logic fills more than 60% of the rows, since coverage leaves
+no choice there.
 
 RTL freeze
 ----------

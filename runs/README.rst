@@ -53,9 +53,53 @@ Run 016 added the counter carry run (mutants 29 of 30 and 18 of 20) and ran the 
 015's routed database, which wrote the same database.
 Run 017 took 8,359 hold buffers that no mode or corner needs out of release 1.0's final layout by an ECO (hold
 buffers 5.55% to 1.94% of cell area); its whole sign-off, of the ECO's own configuration, is release 1.1.
-Run 018 ran ``make signoff`` from a clean checkout of the ``v1.1`` commit: it rebuilt both releases' layouts byte
-for byte and ended SIGNOFF PASS on each configuration, with every project report passing.
+It was built in the working build folder from the files of commit be15ba3. The ECO's configuration
+(``signoff/lar_router_recovery.toml``) keeps the locked limits, adds a ``[frozen]`` table against release 1.0 and
+takes release 1.0's power and area as goals.
+Run 018 ran ``make signoff RUN=018`` once, from a clean checkout of the ``v1.1`` commit (192a765) with an empty
+build folder and an empty HOME. In 2 h 20 min it rebuilt both releases' layouts byte for byte and ended SIGNOFF
+PASS on each configuration, with every project report passing, and the release bars then passed on the same build.
 
 Runs 004 to 006 used the netlist of run 001, before the RTL path fixes, to
 learn the flow's problems early. Run 008 repeats run 003's placement after run
 007's wider macro channels were taken back out.
+
+Release 1.0 targets
+-------------------
+
+Release 1.0's figures against the targets, with the run that measured each. Run 015 ran at flow commit d49fcf2,
+the last commit that changed the layout. Its clean checkout was of commit 184dc61, whose flow is the same.
+
+=============================================  ===================  ==================================================  ========
+Target                                         Limit                Release 1.0                                         Run
+=============================================  ===================  ==================================================  ========
+Testbench on the RTL (10 runs)                 all pass             all pass                                            015
+Testbench on the synthesized netlist           all pass             all pass, 4 starts each                             015
+Mutants caught                                 26 of 30, 14 of 20   29 of 30, 17 of 20 (18 of 20 with the long run)     015, 016
+Line and branch coverage                       90%                  99.8%, 99.4%                                        015
+Merge rate (``bench_merge_gbps``)              at least 394 Gb/s    400 Gb/s                                            015
+Cells                                          about 80,000         76,774 at the first synthesis (80 range entries),   001, 014
+                                               (estimate)           86,168 at the frozen RTL's
+Placed setup slack, core_clk, slow corner      at least -32 ps      -13.5 ps                                            008
+Placed setup slack, other clocks               within 5% of period  hclk -9.3 ps, others positive                       008
+Utilization at the floorplan                   62%                  62.0%, 67.4% routed                                 015
+Setup, func, slow corner (routed)              at least 0           +6.2 ps                                             015
+Hold, every mode and corner (routed)           at least 0           +7.8 ps                                             015
+Clock skew per domain, slow corner             at most 60 ps        core_clk 44.8 (registers 25.0), others 5.7 to 47.2  015
+Clock skew per domain, fast corner             at most 60 ps        core_clk 33.0, others 6.3 to 45.5                   015
+Spread of the five trees in shift              at most 60 ps        47.2 ps slow, 45.5 ps fast                          015
+Insertion delay                                at most 380 ps       304.5 ps (tx_clk, slow)                             015
+Hold buffers                                   under 7%             5.55% (12,144, 992.30 um2), each with a cause       015
+Standard-cell area                             no limit             17,884.7 um2                                        015
+Power on the sustained workload                no limit             161.49 mW (estimate)                                015
+SLVT cells                                     at most 25%          6.9%                                                015
+Static IR drop per rail                        at most 3%           2.72% VDD, 2.64% VSS (estimate)                     015
+Router markers and opens                       none                 0 and 0                                             015
+TT hold, func, shift and capture               at least 0           +11.9, +14.8, +14.8 ps                              015
+Hand-off views read back                       every check passes   passes                                              015
+=============================================  ===================  ==================================================  ========
+
+The long run is run 016's testbench run that takes a counter into its third byte. A release counts only the short
+runs. Commit 9e93667 later mended the routed ECO's guard against a second delay buffer, and run again on run 015's
+routed database it wrote the same database. Run 018's clean checkout measured every figure again and found each the
+same.
