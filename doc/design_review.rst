@@ -218,3 +218,69 @@ Release 1.0 was reviewed for hand-off, CI and the layout's margins. Release
      - Not fixed: the recovery ECO keeps the clock tree. Spreading those
        buffers, or a wider strap over them, is left to a layout change.
      - README open items; sign-off's IR figure of release 1.1
+
+Release 1.1 review
+------------------
+
+Release 1.1 was reviewed for hand-off and for the time a release takes.
+Release 1.2 (the spare-cell ECO) takes the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The README opens with run 003's placement picture, and the routed
+       picture of release 1.1 shows only M7 and the macro outlines.
+     - low
+     - The README opens with one picture of the latest release's routed
+       layout in which macros, standard cells and spare clusters are drawn
+       apart; the M7 picture stays further down.
+     - ``make picture-release`` (flow/picture_release.tcl), which fails on a
+       missing or empty DEF and names the spare count it drew
+   * - U2
+     - The README's status section runs to five dense paragraphs.
+     - low
+     - One short paragraph a release (what it is, its commit, run and
+       verdict), with the detail in runs/; release 1.0's targets column moved
+       to the runs table.
+     - README status section
+   * - U3
+     - signoff/lar_router_recovery.toml repeats every mode, port budget,
+       crossing, allowed cell, macro and extra bench of
+       signoff/lar_router.toml, and a third release would copy them again.
+     - medium
+     - signoff/lar_router.common.toml holds the shared part, which every
+       release's configuration includes beside the locked limits.
+     - each configuration's whole sign-off on the common file (run record of
+       release 1.2)
+   * - U4
+     - tests/hold_doc_fails.sh runs by hand only.
+     - low
+     - ``make signoff`` runs it on the newest release's tables right after
+       the hold report.
+     - the Makefile's signoff target; its output in the run record of
+       release 1.2
+   * - U5
+     - CI took 41 minutes in run 018's trial and a third layout would add to
+       it, and ``make signoff`` took 2 h 20 min for two configurations.
+     - medium
+     - An older release is judged whole again only when an input of its
+       sign-off differs from those recorded in signoff/released/ by the run
+       that signed it off; otherwise its rebuilt DEF, netlists, GDS (without
+       dates) and other inputs are shown equal. CI and ``make signoff`` judge
+       release 1.2 whole and compare the others.
+     - scripts/release_manifest.py, tests/release_manifest_fails.sh (a
+       changed constraint file and a moved GDS coordinate fail); the trial
+       times and peak memory in the run record of release 1.2
+   * - U6
+     - Static IR drop of release 1.1 is 2.71% VDD at ``clock_macro_23`` and
+       ``clock_macro_25``.
+     - medium
+     - Not fixed: the spare-cell ECO keeps the clock tree, as T3 states.
+     - README open items; sign-off's IR figure of release 1.2
