@@ -76,6 +76,8 @@ if args.command == "write":
 
 # CHECK
 entries = []
+if not os.path.isfile(args.manifest):
+    sys.exit(f"release_manifest: CHANGED, no manifest {args.manifest}, so no signed-off inputs to compare")
 with open(args.manifest) as stream:
     for line in stream:
         if line.startswith("#") or not line.strip():
