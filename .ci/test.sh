@@ -87,6 +87,7 @@ judge_older() {
 }
 
 recovery_group() {
+  step release_manifest_fails_on_bad_input bash tests/release_manifest_fails.sh
   step recovery make recovery
   grep -q "^PASS recovery " "$results" || return
   step recovery_layout judge_older lar_router_recovery lock,frozen,macros,grid,routing,slack &
@@ -134,7 +135,7 @@ wait
 
 expect function flow_place macro_lib early floorplan_rules floorplan_rules_fail_on_bad_input flow_route \
   equiv equiv_fails_on_bad_input scan_sim scan_sim_fails_on_bad_input xcheck xcheck_fails_on_bad_input \
-  routed_layout recovery recovery_layout recovery_equiv recovery_scan_sim spares spares_layout spare_report \
+  routed_layout release_manifest_fails_on_bad_input recovery recovery_layout recovery_equiv recovery_scan_sim spares spares_layout spare_report \
   spare_report_fails_on_bad_input spares_equiv spares_scan_sim views views_check views_check_fails_on_bad_input
 for tail in build/ci/*.tail; do
   cat "$tail"
