@@ -382,11 +382,19 @@ within the 24 um. A point that falls on a macro is dropped, and a centre is
 added wherever a site would otherwise lie farther than 24 um. Six were added
 so, four in the strip under the southern macro row and two on the west edge.
 
+A centre also keeps 6 um in x and 4 um in y from every SRAM clock buffer
+(``clock_macro_*``). In the first layout of release 1.2 a cluster stood on the
+rows of ``clock_macro_21`` to ``clock_macro_25``, at the east edge of the
+local store, and sign-off's static IR drop at ``clock_macro_25`` rose from
+2.63% to 2.70% of the supply on VSS, although all 2,187 spare and tie cells
+together draw 0.28 uW. With that cluster moved 6 um south, VDD and VSS read
+2.71% and 2.63% again, as in release 1.1.
+
 This gives 81 clusters: 1,863 spares and 324 tie cells, 262.2 um2, which is
 1.52% of release 1.1's 17,226.9 um2 of standard cells (the aim was 1% to 2%).
 Around the chosen centres the logic fills 43% of the rows against 58% over
 the block, and the routing uses 16% of the M2 to M7 tracks against 27%
-(``eco/plan_spares.py`` on release 1.1's final DEF). Of the 81 clusters, 24
+(``eco/plan_spares.py`` on release 1.1's final DEF). Of the 81 clusters, 25
 stand where the logic fills more than 60% of the rows, since coverage leaves
 no choice there.
 

@@ -145,9 +145,18 @@ density_wide = window_sum(logic_area, 5) / numpy.maximum(rows_wide, 1e-9)
 routing_wide = window_sum(routing_use, 5) / 121.0
 needed = 1.5 * cluster_area
 
+# A cluster on the rows of an SRAM clock buffer raised sign-off's static IR drop at that buffer by 0.07% of the
+# supply, although the spares draw almost nothing, so centres keep clear of those buffers.
+clock_buffers = numpy.array([(x, y) for name, master, x, y in cells if re.fullmatch(r"clock_macro_\d+(_delay\d+)?", name)])
+clearance_x, clearance_y = 6.0, 4.0
+
 
 def score(line, column):
     if free_near[line, column] < needed or rows_wide[line, column] < 25.0:
+        return None
+    centre_x, centre_y = (column + 0.5) * tile, (line + 0.5) * tile
+    if len(clock_buffers) and numpy.any((numpy.abs(clock_buffers[:, 0] - centre_x) < clearance_x) &
+                                        (numpy.abs(clock_buffers[:, 1] - centre_y) < clearance_y)):
         return None
     return routing_wide[line, column] + density_wide[line, column]
 

@@ -5,8 +5,9 @@
 SPARES_BUILD = build/spares
 SPARES_RESULTS = $(SPARES_BUILD)/orfs/results/asap7/lar_router/base
 SPARES_ORFS = $(ORFS) FLOW_BUILD=$(SPARES_BUILD)
+SPARE_PLAN ?= eco/spare_clusters.tsv
 SPARES_INPUTS = $(RECOVERY_RESULTS)/6_final.odb $(RECOVERY_RESULTS)/6_final.sdc $(RECOVERY_RESULTS)/hold_buffers.tsv \
-  $(FUNC_SDC) flow/config.mk eco/spares.tcl eco/spare_mix.tsv eco/spare_clusters.tsv
+  $(FUNC_SDC) flow/config.mk eco/spares.tcl eco/spare_mix.tsv $(SPARE_PLAN)
 
 .PHONY: spares spares-plan spare-report
 spares: $(SPARES_BUILD)/final.def
@@ -25,7 +26,7 @@ $(SPARES_BUILD)/eco.def: $(SPARES_BUILD)/spares.stamp
 	cp $(RECOVERY_RESULTS)/6_final.sdc $(SPARES_RESULTS)/5_route.sdc
 	cp $(RECOVERY_RESULTS)/hold_buffers.tsv $(SPARES_RESULTS)/hold_buffers.tsv
 	cp $(FUNC_SDC) $(SPARES_RESULTS)/func.sdc
-	SPARE_MIX=$(CURDIR)/eco/spare_mix.tsv SPARE_PLAN=$(CURDIR)/eco/spare_clusters.tsv ECO_INPUT=5_5_release \
+	SPARE_MIX=$(CURDIR)/eco/spare_mix.tsv SPARE_PLAN=$(abspath $(SPARE_PLAN)) ECO_INPUT=5_5_release \
 	  ECO_OUTPUT=5_route $(SPARES_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/spares.tcl RUN_LOG_NAME_STEM=5_5_spares > /dev/null
 	test -f $(SPARES_RESULTS)/5_route.odb
 	grep -h "^Spares:" $(SPARES_BUILD)/orfs/logs/asap7/lar_router/base/5_5_spares.log
