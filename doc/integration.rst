@@ -4,13 +4,14 @@ Orvieto-LAR integration notes
 ``lar_router`` is delivered as one hardened block with its GDS, final
 netlist, LEF abstract, Liberty timing views and SPEF at the slow, typical and
 fast corners, the constraints of the func, shift and capture modes, the pin
-order and the Orvieto-LAR hold report (``make views``, ``make hold-doc``). The
-figures below are those of release 1.1 (run 017): the final layout of release
-1.0 (run 015), routed from the frozen RTL, with the hold buffers that no mode
-or corner needs taken out by an ECO. Where release 1.0's figure differs, it
-is given in parentheses. Run 018 rebuilt both releases from a clean checkout
-and measured these figures again with the same values. The generated clock
-insertion, scan chain and hold tables name that run.
+order and the Orvieto-LAR hold report (``make views``, ``make hold-doc``).
+The figures below are those of release 1.2 (run 020): the final layout of
+release 1.0 (run 015), routed from the frozen RTL, with the hold buffers that
+no mode or corner needs taken out by an ECO (release 1.1, run 017) and spare
+cells added by a second ECO. Both ECOs keep the clock tree, and release 1.2
+measures the same timing, power and IR figures as release 1.1. Where release
+1.0's figure differs, it is given in parentheses. The generated clock
+insertion, scan chain and hold tables name the run that made them.
 
 These notes give what the chip top must provide and respect. What each port
 and register does is in the Orvieto-LAR interface specification.

@@ -44,6 +44,15 @@ Run    Stage reached         WNS (ps)           TNS (ps)     Hold (ps)     Overf
 018    clean checkout, both  1.0 +6.2,          0            1.0 +7.8,     n/a        0,           86,126 synth  as 015 and 017
        releases, GDS, whole  1.1 +6.8                        1.1 +6.9                 0 opens
        sign-off of each
+019    clean checkout,       +6.8               0            +6.9          n/a        0,           86,126 synth  17,489 cells,
+       spare ECO, GDS,                                                                0 opens                    spares 262 um2
+       whole sign-off of
+       1.2, again of 1.0
+       and 1.1
+020    spare plan clear      +6.8               0            +6.9          n/a        0,           86,126 synth  17,489 cells,
+       of SRAM clock                                                                  0 opens                    spares 262 um2
+       buffers, whole
+       sign-off of 1.2
 =====  ====================  =================  ===========  ============  =========  ===========  ============  =============================
 
 Run 014's whole sign-off passed every check of the design and failed only its record, which that run did not
