@@ -17,11 +17,16 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
+# Their hold requirement grows at the fast corner, and the view has one flat 50 ps check, so every hold check at
+# a macro input is raised by 10% at every corner. The timer applies the early check derate to hold checks alone.
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+
 # MODE
 # Capture: every scan flop takes its functional input and every clock gate follows its enable. Paths between
 # the functional domains are timed as ordinary paths of the one test clock, with their hold checks, because a
 # Gray pointer or handshake flop that feeds a synchronizer captures in the same edge as the synchronizer.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free here, so that its change between the last shift edge and the capture edge is timed
+# through its tree to every scan flop and clock gate, and the shift paths are timed once more alongside.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -39,6 +44,11 @@ set_input_delay {*}$outside -max 1000 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 1000 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
+
+# The tester changes scan_en between 30 ps and 1 ns after a test clock edge, as it does the functional inputs.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$outside -max 1000 $scan_enable
+set_input_delay {*}$outside -min 30 $scan_enable
 
 # The tester applies and strobes the functional ports. An input changes no earlier than 30 ps after the edge, the
 # least hold budget of the functional interfaces, so that hold repair in this mode never pads a functional

@@ -20,6 +20,10 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
+# Their hold requirement grows at the fast corner, and the view has one flat 50 ps check, so every hold check at
+# a macro input is raised by 10% at every corner. The timer applies the early check derate to hold checks alone.
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+
 # MODE
 # Scan shift is the other mode, so the shift enable stays low in functional operation.
 set_case_analysis 0 [get_ports scan_en]

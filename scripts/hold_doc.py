@@ -307,9 +307,11 @@ def document(tables, run, source, layout, parasitics):
     else:
         add("Every hold buffer has a cause in its name that the record confirms.")
     add("")
-    add("The SRAM macros have a typical Liberty view only, which serves every corner with a 10% derate. The "
-        "macro-pin counts and any slack at a macro pin at the slow and fast corners rest on that view and are "
-        "estimates.")
+    add("The SRAM macros have a typical Liberty view only, which serves every corner with a 10% derate on its "
+        "delays. Its hold check is one flat 50 ps, and the constraints raise every hold check at a macro input "
+        "by 10%, to 55 ps, at every corner, as an allowance for the growth of the macros' hold requirement at "
+        "the fast corner. The macro-pin counts and any slack at a macro pin at the slow and fast corners rest on "
+        "that view and are estimates.")
     add("")
     return paragraphs(text)
 
