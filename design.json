@@ -104,7 +104,8 @@
       "+test=tags",
       "+test=engine",
       "+test=range_ahb",
-      "+test=table"
+      "+test=table",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

@@ -170,7 +170,6 @@ module ahb_regs #(
   assign write_range_action = write_now && (write_word == WORD_RANGE_ACTION);
   assign commit_now = write_now && (write_word == WORD_RANGE_COMMIT);
   assign load_now = write_now && (write_word == WORD_RANGE_LOAD);
-  assign perf_snapshot_now = write_now && (write_word == WORD_PERF_SNAP);
 
   // ADDRESS PHASE DECODE
   logic       readyout;
@@ -226,6 +225,10 @@ module ahb_regs #(
   assign range_index_next = write_range_index ? ahb_wdata[6:0] : range_index;
   assign range_access = (word == WORD_RANGE_COMMIT) || (word == WORD_RANGE_LOAD);
   assign async_read = !ahb_write && hit_async;
+
+  // A snapshot is taken at the write's address phase, so that the core has copied the counters
+  // before the address phase of any read that follows the write.
+  assign perf_snapshot_now = accept && ahb_write && (word == WORD_PERF_SNAP) && !transfer_error && !reset;
 
   always_comb begin
     transfer_error = 1'b0;

@@ -51,17 +51,30 @@ module range_table #(
 
     assign entry_write = commit_request && (commit_index == 7'(e));
 
+    // A core reset clears the valid bit alone; the bounds and the action keep their values.
+    logic valid_clk;
+
     clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    clock_gate u_valid_gate (
       .clk         (clk),
       .enable      (entry_write || reset),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (valid_clk)
     );
 
     always_ff @(posedge entry_clk) begin
       low <= commit_low;
       high <= commit_high;
       action <= commit_action;
+    end
+
+    always_ff @(posedge valid_clk) begin
       if (reset) begin
         valid <= 1'b0;
       end else begin

@@ -81,24 +81,24 @@ module tag_pool
   // copies. A change takes effect one cycle later.
   logic        timeout_enabled;
   logic [15:0] tick_limit;     // TICK_PERIOD-1
-  logic [3:0]  timeout_ticks;
-  logic        timeout_off;
+  logic [3:0]  timeout_ticks;  // TIMEOUT, or 15 while it is 0
 
   always_ff @(posedge clk) begin
     timeout_enabled <= (timeout != 4'd0) & (tick_period != 16'd0);
     tick_limit <= tick_period - 16'd1;
-    timeout_ticks <= timeout;
-    timeout_off <= timeout == 4'd0;
+    timeout_ticks <= (timeout == 4'd0) ? 4'd15 : timeout;
   end
 
   // TICK
-  // A count down from TICK_PERIOD-1, so that the end of a period is a zero detect.
+  // A count down from TICK_PERIOD-1, so that the end of a period is a zero detect. While the
+  // timeout is off the count is loaded from the register itself, because the local copies
+  // change together, so that the first period after the timeout is turned on is a whole new one.
   logic [15:0] tick_left;
   logic        tick;
 
   always_ff @(posedge clk) begin
     if (reset | ~timeout_enabled) begin
-      tick_left <= tick_limit;
+      tick_left <= tick_period - 16'd1;
       tick <= 1'b0;
     end else if (tick_left == 16'd0) begin
       tick_left <= tick_limit;
@@ -249,7 +249,9 @@ module tag_pool
   logic [GROUPS-1:0]      expired_group_first;
   logic [TAG_BITS-1:0]    expired_next;
 
-  assign expired = awaiting & age_zero & {TAGS{timeout_enabled}};
+  // Turning the timeout off stops the ticks alone: a tag whose age has already run out still
+  // gets its timeout result.
+  assign expired = awaiting & age_zero;
 
   for (genvar group = 0; group < GROUPS; group++) begin : gen_expired_group
     logic        found;
@@ -320,7 +322,8 @@ module tag_pool
   logic                   quarantine_valid;
   logic [TAG_BITS-1:0]    quarantine_tag;
 
-  assign releasable = timed_out & left_fifo & merged & (age_zero | {TAGS{~timeout_enabled}});
+  // A quarantine ends only by its ticks, so while the timeout is off it holds.
+  assign releasable = timed_out & left_fifo & merged & age_zero;
 
   for (genvar group = 0; group < GROUPS; group++) begin : gen_quarantine_group
     logic        found;
@@ -496,12 +499,13 @@ module tag_pool
   // AGES
   // Ages count down from TIMEOUT, from the tag table write that follows the allocation and
   // again from leaving the FIFO. age_zero follows ticks_left, so that no compare sits in front
-  // of the searches and the lookup.
+  // of the searches and the lookup. A count that starts while TIMEOUT is 0 starts from 15, so
+  // that neither a request nor a quarantine ends for the lack of a timeout.
   for (genvar tag = 0; tag < TAGS; tag++) begin : gen_age
     always_ff @(posedge clk) begin
       if (await_set[tag] | left_set[tag]) begin
         ticks_left[tag] <= timeout_ticks;
-        age_zero[tag] <= timeout_off;
+        age_zero[tag] <= 1'b0;
       end else if (tick & ~age_zero[tag]) begin
         ticks_left[tag] <= ticks_left[tag] - 4'd1;
         age_zero[tag] <= ticks_left[tag] == 4'd1;

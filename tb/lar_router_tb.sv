@@ -2491,6 +2491,294 @@ module lar_router_tb;
     pass();
   endtask
 
+  // REGISTERS
+  // Timeout settings changed while requests are in flight, range entries read
+  // back after a core reset, and reads that follow the write they depend on
+  // without an idle cycle.
+  int     dn_watch_id = -1;
+  longint dn_watch_shown = -1;
+
+  // First tx edge with the watched request's data word on dn_tx, taken or held.
+  always @(posedge tx_clk) begin
+    if (dn_watch_id >= 0 && dn_watch_shown < 0 && tx_running && dn_tx_valid === 1'b1 && dn_tx_ctrl === 1'b0) begin
+      if (slot_id(dn_tx_data[127:0]) == dn_watch_id || (dn_tx_data[255:248] != OPCODE_IDLE && slot_id(dn_tx_data[255:128]) == dn_watch_id))
+        dn_watch_shown = core_cycle;
+    end
+  end
+
+  task automatic set_tick_period(int period);
+    reg_write(REG_TICK_PERIOD, period);
+    tick_period = period;
+    model.timeout_settings(timeout_ticks, period, core_cycle);
+  endtask
+
+  function automatic int results_in(int first, int count);
+    int done;
+    done = 0;
+    for (int id = first; id < first + count; id++) begin
+      if (model.requests[id].done) done++;
+    end
+    return done;
+  endfunction
+
+  // The next device's answer to one request, moved to a given core cycle.
+  task automatic answer_at(int id, longint due);
+    bit moved;
+    int waited;
+    moved = 0;
+    waited = 0;
+    while (!moved) begin
+      foreach (device_pending[i]) begin
+        if (device_pending[i].id == id) begin
+          device_pending[i].due = due;
+          moved = 1;
+        end
+      end
+      if (!moved) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 200) bench_fail($sformatf("bench: request %0d never reached the next device", id));
+      end
+    end
+  endtask
+
+  // Entry i holds 0x(i+1)01111 to 0x(i+1)02222 with action i mod 4, valid
+  // when i is odd. A core reset must clear the valid bits alone.
+  task automatic range_load_after_core_reset();
+    for (int e = 0; e < 6; e++) range_write(7'(e), {4'(e + 1), 20'h01111}, {4'(e + 1), 20'h02222}, 2'(e % 4), e % 2 == 1);
+
+    @(posedge core_clk);
+    core_rst_n <= 0;
+    wait_core(20);
+    @(posedge core_clk);
+    core_rst_n <= 1;
+    wait_core(300);
+
+    for (int e = 0; e < 6; e++) begin
+      reg_write(REG_RANGE_INDEX, e);
+      reg_write(REG_RANGE_LOAD, 1);
+      reg_expect(REG_RANGE_LOW, {4'(e + 1), 20'h01111}, $sformatf("RANGE_LOW of entry %0d after a core reset", e));
+      reg_expect(REG_RANGE_HIGH, {4'(e + 1), 20'h02222}, $sformatf("RANGE_HIGH of entry %0d after a core reset", e));
+      reg_expect(REG_RANGE_ACTION, 32'(e % 4), $sformatf("RANGE_ACTION of entry %0d after a core reset", e));
+    end
+  endtask
+
+  task automatic forward_everything();
+    range_write(0, 24'h000000, 24'hFFFFFF, ACTION_FORWARD, 1);
+    mix_local = 0;
+    mix_forward = 100;
+    mix_reject = 0;
+    mix_empty = 0;
+  endtask
+
+  // Four forwards that are never answered, sent right after TICK_PERIOD goes
+  // from 0 back to 16, time out as any others do.
+  task automatic tick_after_timeout_off();
+    int first, waited;
+    longint elapsed;
+    set_timeout(3, 16);
+    wait_core(64);
+
+    set_tick_period(0);
+    wait_core($urandom_range(500, 50));
+    set_tick_period(16);
+
+    device_hold_all = 1;
+    host_single_slot = 1;
+    first = model.requests.size();
+    host_burst(4);
+    host_single_slot = 0;
+    waited = 0;
+    while (results_in(first, 4) < 4) begin
+      wait_core(8);
+      waited += 8;
+      if (waited > 3 * 16 + 1000)
+        bench_fail($sformatf("%0d of 4 timeout results %0d core cycles after TICK_PERIOD went from 0 back to 16 with TIMEOUT 3", results_in(first, 4), waited));
+    end
+    for (int id = first; id < first + 4; id++) begin
+      elapsed = model.requests[id].result_cycle - model.requests[id].arrival;
+      if (elapsed <= 2 * 16 || elapsed > 3 * 16 + TIMEOUT_LATENCY)
+        bench_fail($sformatf("timeout result %0d core cycles after request %0d with TIMEOUT 3 and TICK_PERIOD 16 just back from 0", elapsed, id));
+    end
+    device_pending.delete();
+    device_hold_all = 0;
+  endtask
+
+  // A forward times out while dn_tx_ready holds it in the downstream transmit
+  // FIFO. Just after it is first shown on dn_tx the timeout is turned off, and
+  // the next device answers it about 20 core cycles later, while new forwards
+  // are taking tags. The quarantine of its tag holds while the timeout is off,
+  // so the answer is dropped and no other forward gets the tag.
+  task automatic quarantine_with_timeout_off();
+    lar_request held;
+    int waited;
+    longint on_cycle;
+    set_timeout(3, 16);
+    device_in_order = 0;
+    device_delay_min = 60;
+    device_delay_max = 100;
+    device_ready_block = 1;
+    wait_core(16);
+
+    host_single_slot = 1;
+    host_burst(1);
+    host_single_slot = 0;
+    held = model.requests[model.requests.size() - 1];
+    waited = 0;
+    while (!held.done) begin
+      wait_core(8);
+      waited += 8;
+      if (waited > 3 * 16 + 400) bench_fail($sformatf("no timeout result for request %0d held in the downstream transmit FIFO", held.id));
+    end
+
+    dn_watch_id = held.id;
+    dn_watch_shown = -1;
+    host_background_min = 4;
+    host_background_max = 8;
+    host_background = 1;
+    fork host_background_run(); join_none
+    wait_core($urandom_range(40, 20));
+    device_ready_block = 0;
+
+    waited = 0;
+    while (dn_watch_shown < 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 400) bench_fail($sformatf("request %0d never reached dn_tx after dn_tx_ready went high", held.id));
+    end
+    fork
+      set_tick_period(0);
+      answer_at(held.id, dn_watch_shown + 20);
+    join
+    $display("timeout off %0d core cycles after request %0d was shown on dn_tx", core_cycle - dn_watch_shown, held.id);
+
+    waited = 0;
+    while (held.response_cycle.size() == 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 400) bench_fail($sformatf("bench: the next device never answered request %0d", held.id));
+    end
+    $display("answer to request %0d delivered %0d core cycles after it was shown on dn_tx", held.id, held.response_cycle[0] - dn_watch_shown);
+    wait_core(100);
+    host_background = 0;
+    wait_core(200);
+
+    on_cycle = core_cycle;
+    set_tick_period(16);
+    settle("answer to a timed-out forward with the timeout off", 20000);
+    for (int id = held.id + 1; id < model.requests.size(); id++) begin
+      if (model.requests[id].seen_forward && model.requests[id].forward_cycle < on_cycle && model.requests[id].router_tag == held.router_tag)
+        bench_fail($sformatf("tag %0d of timed-out request %0d went to request %0d while the timeout was off", held.router_tag, held.id, id));
+    end
+    dn_watch_id = -1;
+    host_background_min = 1;
+    host_background_max = 8;
+    device_delay_min = 8;
+    device_delay_max = 40;
+  endtask
+
+  // 200 forwards that are never answered all reach TIMEOUT at one tick, and
+  // the timeout is turned off about 60 core cycles later, while their timeout
+  // results are still being made. Each must still get its result.
+  task automatic expiry_with_timeout_off();
+    int first, waited;
+    longint restart;
+    device_hold_all = 1;
+    reg_write(REG_TICK_PERIOD, 4096);
+    reg_write(REG_TIMEOUT, 0);
+    model.timeout_settings(0, 4096, core_cycle);
+
+    // The tick count starts again at this write.
+    reg_write(REG_TIMEOUT, 1);
+    restart = core_cycle;
+    timeout_ticks = 1;
+    tick_period = 4096;
+    model.timeout_settings(1, 4096, restart);
+    wait_core(50);
+
+    first = model.requests.size();
+    for (int i = 0; i < 12; i++) host_burst(8);
+    host_burst(4);
+    while (core_cycle < restart + 4096 + 60) @(posedge core_clk);
+    $display("%0d of 200 timeout results before TICK_PERIOD 0", results_in(first, 200));
+    set_tick_period(0);
+
+    waited = 0;
+    while (results_in(first, 200) < 200) begin
+      wait_core(8);
+      waited += 8;
+      if (waited > 3000)
+        bench_fail($sformatf("%0d of 200 timeout results within 3000 core cycles of TICK_PERIOD 0, written after their ages reached TIMEOUT", results_in(first, 200)));
+    end
+    device_pending.delete();
+    device_hold_all = 0;
+    set_timeout(3, 16);
+    settle("timeout results with the timeout off", 20000);
+  endtask
+
+  // PERF_SNAPSHOT, then reads of both snapshots in the next two address
+  // phases, at rest. The master process is idle here, and the three transfers
+  // are driven back to back from this task. They are driven and sampled at the
+  // falling edge of hclk, away from the edges where the router samples, so that
+  // the order of processes at an edge cannot move a transfer by a cycle.
+  task automatic snapshot_straight_after_write();
+    bit [31:0] results, open, old_results, old_open, results_snap, open_snap;
+    reg_read(counter_address("MERGE_RESULTS"), results);
+    reg_read(counter_address("MERGE_OPEN_CYCLES"), open);
+    reg_read(REG_MERGE_RESULTS_SNAP, old_results);
+    reg_read(REG_MERGE_OPEN_SNAP, old_open);
+    if (old_results == results || old_open == open) bench_fail("bench: merge counters unchanged since the last PERF_SNAPSHOT");
+
+    // write address phase
+    @(negedge hclk);
+    if (ahb_readyout !== 1'b1) bench_fail("ahb_readyout low before the PERF_SNAPSHOT address phase");
+    ahb_sel = 1;
+    ahb_trans = 2'b10;
+    ahb_size = 3'd2;
+    ahb_write = 1;
+    ahb_addr = REG_PERF_SNAPSHOT;
+
+    // write data phase, first read address phase
+    @(negedge hclk);
+    if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0) bench_fail("PERF_SNAPSHOT write did not end with OKAY at once");
+    ahb_wdata = 1;
+    ahb_write = 0;
+    ahb_addr = REG_MERGE_RESULTS_SNAP;
+
+    // first read data phase, second read address phase
+    @(negedge hclk);
+    if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0) bench_fail("MERGE_RESULTS_SNAP read did not end with OKAY at once");
+    results_snap = ahb_rdata;
+    ahb_addr = REG_MERGE_OPEN_SNAP;
+
+    // second read data phase
+    @(negedge hclk);
+    if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0) bench_fail("MERGE_OPEN_SNAP read did not end with OKAY at once");
+    open_snap = ahb_rdata;
+    ahb_sel = 0;
+    ahb_trans = 2'b00;
+    @(negedge hclk);
+
+    if (results_snap != results || open_snap != open)
+      bench_fail($sformatf("MERGE_RESULTS_SNAP %0d and MERGE_OPEN_SNAP %0d read straight after PERF_SNAPSHOT, expected %0d and %0d (%0d and %0d before)",
+                           results_snap, open_snap, results, open, old_results, old_open));
+    counter_expect("MERGE_RESULTS", results, results);
+    counter_expect("MERGE_OPEN_CYCLES", open, open);
+  endtask
+
+  task automatic run_registers();
+    start_run(100);
+    range_load_after_core_reset();
+    forward_everything();
+    tick_after_timeout_off();
+    reg_write(REG_PERF_SNAPSHOT, 1);
+    quarantine_with_timeout_off();
+    expiry_with_timeout_off();
+    snapshot_straight_after_write();
+    check_counters();
+    pass();
+  endtask
+
   // RUN SELECTION
   // Runs and the design review findings they cover:
   //   workload     sustained two-slot traffic and the merge figure (R1, R7)
@@ -2503,6 +2791,7 @@ module lar_router_tb;
   //   engine       window exhaustion and engine faults (R4)
   //   range_ahb    range table commits in use, AHB errors and registers
   //   table        every range entry, its bounds, actions and read-back
+  //   registers    timeout off and on in mid-traffic, RANGE_LOAD after a core reset, snapshot reads back to back
   //   counter_carry  UNKNOWN_RESPONSES into its third byte (a long run, kept apart)
   // One process per run keeps each generated coroutine small.
   bit run_known = 0;
@@ -2513,7 +2802,7 @@ module lar_router_tb;
     void'($urandom(seed));
     $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
     run_known = test_name inside {"workload", "bursts", "xoff", "core_reset", "rx_reset", "tx_hclk", "tags", "engine", "range_ahb", "table",
-                              "counter_carry"};
+                              "registers", "counter_carry"};
     if (!run_known) bench_fail($sformatf("unknown test %s", test_name));
   end
 
@@ -2527,6 +2816,7 @@ module lar_router_tb;
   initial begin #1; if (test_name == "engine") run_engine(); end
   initial begin #1; if (test_name == "range_ahb") run_range_ahb(); end
   initial begin #1; if (test_name == "table") run_table(); end
+  initial begin #1; if (test_name == "registers") run_registers(); end
   initial begin #1; if (test_name == "counter_carry") run_counter_carry(); end
 
 endmodule
