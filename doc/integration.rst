@@ -68,7 +68,7 @@ later than that mean moves the budget of its paths by the difference.
 Every tree lies within 60 ps over all its sinks, SRAM clock pins included, at
 both corners (core_clk 44.9 ps at the slow corner; 44.8 ps in release 1.0,
 its registers within 25.0 ps). The SRAM clock pins are aimed 20 ps before the registers' mean at
-the slow corner, as the macros' 50 ps of hold needs, and lie within 18 ps of
+the slow corner, as the macros' 55 ps of hold needs, and lie within 18 ps of
 that aim. Sign-off's check that each clock's port registers
 lie within 32 ps of their mean passes on run 017 (core_clk 9.9 ps at the slow
 corner, as in release 1.0).
@@ -109,7 +109,9 @@ that the testbench verifies, and that we ask of the top, is:
    not suit the system. These registers survive a core reset.
 #. Release the other four resets, in any order.
 #. Program the range table once the core is out of reset, because
-   RANGE_COMMIT and RANGE_LOAD end with ERROR while it is in reset.
+   RANGE_COMMIT and RANGE_LOAD end with ERROR while it is in reset. A core
+   reset clears every valid bit and leaves the bounds and actions, so every
+   entry in use must be committed again after each core reset.
 #. Wait until STATUS reads zero (no domain in reset, drain time over) before
    the host sends traffic.
 
@@ -124,8 +126,9 @@ stopped stays stopped at that FIFO until the clock returns.
 ===============  ==========  ====================================================
 Reset            Clock       Ports take transfers again
 ===============  ==========  ====================================================
-``core_rst_n``   core_clk    ``se_rsp_ready`` high from edge 3, requests taken
-                             again DRAIN core cycles later
+``core_rst_n``   core_clk    ``se_rsp_ready`` rises at edge 3, so the first
+                             engine result is transferred at edge 4, and
+                             requests are taken again DRAIN core cycles later
 ``rx_up_rst_n``  rx_up_clk   words taken again from edge 24
 ``rx_dn_rst_n``  rx_dn_clk   words taken again from edge 24
 ``tx_rst_n``     tx_clk      idle words once both transmit FIFOs are flushed
@@ -190,11 +193,18 @@ Full scan has 16 chains, each inside one clock domain and never ending on a
 synchronizer's first stage. ``scan_en`` high shifts every chain from
 ``scan_in[i]`` to ``scan_out[i]``. In functional operation ``scan_en`` must be
 held low, and ``scan_out`` is then undefined. Each scan output has a buffer of
-its own. The chains were stitched by location, each starting and ending near
+its own.
+
+``scan_en`` changes only between test clock edges, from 30 ps to 1 ns after
+an edge, with the edge counted as for the port budgets, at the mean arrival of
+``test_clk`` at the registers (see Ports). The capture constraints time it
+against those bounds through its buffer tree to every scan flop and clock
+gate, for setup and hold at every corner, so it may fall after the last shift
+edge and rise after the capture edge without a dead cycle. The chains were stitched by location, each starting and ending near
 the scan pins on the south edge.
 
-The spare flops that release 1.2 adds (``spare_*``) are outside the 16 chains,
-because stitching them in would reorder the chains of the signed-off layout.
+The spare flops that the spare-cell ECO adds (``spare_*``) are outside the 16
+chains, because stitching them in would reorder the chains of the flow's layout.
 Their scan inputs and scan enables are tied low, and the scan shift simulation
 names them as an exception instead of counting them as chain flops.
 
@@ -256,9 +266,12 @@ Link flow control
   128 - 8 - (25 + R). The reset value 64 allows R up to 31 words.
 - The same rule holds for the downstream link, with the round trip to the next
   device.
-- Every response must reach the router within (TIMEOUT - 1) x TICK_PERIOD
-  core cycles of its request leaving the router, link time included, or its
-  answer is dropped and the host gets a timeout result.
+- Every response must have passed the router's downstream receive framer and
+  FIFO within (TIMEOUT - 1) x TICK_PERIOD core cycles of its request leaving
+  the downstream transmit FIFO (interface specification, Tags and timeout).
+  The link, that framer and FIFO, and any stop of rx_dn_clk while a response
+  is on its way in all count toward that time. A later response can be taken
+  as the answer to the tag's next owner.
 - The next device must answer each request at most once. A late duplicate that
   arrives after its tag has been reused would be taken as the answer to the
   tag's next owner.
@@ -266,7 +279,7 @@ Link flow control
 Metal-only changes
 ------------------
 
-Release 1.2 carries 81 clusters of spare cells over the whole standard-cell
+The block carries 84 clusters of spare cells over the whole standard-cell
 area, so that a late functional fix can be made in metal alone. Every
 cluster holds the same cells, all in the RVT flavour that three quarters of
 the block's logic uses:
@@ -315,8 +328,11 @@ Estimates
 ---------
 
 The SRAM macros have a typical Liberty view only, which the constraints use
-at every corner with a 10% derate in place of the 5%. These figures rest on
-it and are estimates:
+at every corner with a 10% derate on its delays in place of the 5%. Its hold
+check is one flat 50 ps, and the constraints raise every hold check at a
+macro input by 10%, to 55 ps, at every corner, as an allowance for the growth
+of the macros' hold requirement at the fast corner. These figures rest on the
+view and are estimates:
 
 - the arrival at the macro clock pins in the clock table, through the pins'
   capacitance, at the slow and fast corners

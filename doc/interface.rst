@@ -43,7 +43,8 @@ Bits       Field    Meaning
 =========  =======  ===================================================
 [1:0]      type     0 idle, 1 start, 2 end, 3 reserved (handled as idle)
 [2]        xoff     flow control for the opposite direction of the link
-[31:8]     crc      CRC24 of the burst's data words (end word only)
+[31:8]     crc      CRC24 of the burst's data words in an end word, zero in
+                    other control words
 =========  =======  ===================================================
 
 A burst is a start word, 1 to 8 data words and an end word. Idle words may not
@@ -114,9 +115,10 @@ takes each burst as a whole or not at all:
 - An idle or reserved control word inside a burst is ignored, except for its
   xoff bit.
 - A burst dropped for lack of room is counted as dropped only, whatever its
-  contents.
+  contents, even when a start word inside it begins a new burst.
 - A good burst is counted in UP_RX_GOOD, and its slots become requests in
-  order. An empty slot is skipped and takes no sequence number.
+  order. An empty slot is skipped and takes no sequence number. How soon the
+  core takes the words of a good burst after its end word is not specified.
 
 The router sends results to the host on ``up_tx_*`` in bursts of 1 to 8 data
 words, one result per data word, strictly in the order in which the requests
@@ -140,7 +142,7 @@ Downstream link
 Forwarded requests go to the next device on ``dn_tx_*`` in bursts of 1 to 8
 data words, in request order. The forwarded requests of one upstream data word
 go into one downstream data word, in slot 0 first and slot 1 next, with slot 1
-empty when only one of them is forwarded. Each forwarded slot is sent
+all zeros when only one of them is forwarded. Each forwarded slot is sent
 unchanged except for its tag field, which carries the router's own tag (0 to
 255). A tag is held by exactly one request from its allocation until it is
 released (see Tags). Which free tag a request gets is not specified, except
@@ -168,12 +170,12 @@ is zero, and ``se_req_seq`` is the request's 9-bit sequence number,
 zero-extended. Engine requests leave in sequence order.
 
 The engine returns each result on ``se_rsp_*`` with the same sequence, in any
-order. ``se_rsp_ready`` is high whenever the core domain is out of reset, so
-the engine is never held. A result is taken when ``se_rsp_seq[15:9]`` is zero
-and the sequence belongs to a local request whose result has not yet been
-taken. Its data goes to the host unchanged, so the engine must echo the
-request's tag field. Every other result is dropped and counted in
-ENGINE_DROPPED.
+order. ``se_rsp_ready`` rises at edge 3 after a core reset (see Resets) and
+stays high until the next core reset, so the engine is never held. A result
+is taken when ``se_rsp_seq[15:9]`` is zero and the sequence belongs to a local
+request whose result has not yet been taken. Its data goes to the host
+unchanged, so the engine must echo the request's tag field. Every other result
+is dropped and counted in ENGINE_DROPPED.
 
 Sequence numbers
 ----------------
@@ -203,7 +205,7 @@ Action  Name       Outcome
 ======  =========  ===============================
 
 A request that matches no entry gets the error result 0xE1. A core reset
-clears every valid bit.
+clears every valid bit and leaves the bounds and actions.
 
 Tags and timeout
 ----------------
@@ -219,12 +221,14 @@ which it is classified. The tag is released in one of two ways:
   with that tag is dropped as unknown. The tag is released only when all of
   these hold: the merge has passed the timeout result to the host transmit
   FIFO, the request has left the downstream transmit FIFO, and TIMEOUT more
-  ticks have passed since it left. A late response to the old request can
-  therefore never be taken as the answer to the tag's next owner, as long as
-  every response reaches the router within TIMEOUT - 1 tick periods of its
-  request leaving the downstream transmit FIFO, link time included. The first
-  tick after the request leaves can come in the next cycle, hence the one
-  tick of margin.
+  ticks have passed since it left (the quarantine). A late response to the
+  old request can therefore never be taken as the answer to the tag's next
+  owner, as long as every response has passed the downstream receive framer
+  and FIFO within TIMEOUT - 1 tick periods of its request leaving the
+  downstream transmit FIFO. The link, the framer, the FIFO and any stop of
+  rx_dn_clk while a response is on its way in all count toward that time.
+  The first tick after the request leaves can come in the next cycle, hence
+  the one tick of margin.
 
 The next device must answer each request at most once. A second response with
 the same tag is dropped and counted while the tag still awaits its merge
@@ -234,8 +238,20 @@ tags are held back in quarantine, because holding every answered tag for a
 timeout period would cap forwarding at 256 requests a period.
 
 The age of a tag counts from its allocation, so the time that a request waits
-in the downstream transmit FIFO counts toward its timeout. TIMEOUT = 0 or
-TICK_PERIOD = 0 turns the timeout off.
+in the downstream transmit FIFO counts toward its timeout. A request leaves
+that FIFO at the tx_clk edge at which the word before it in its burst (the
+start word or the previous data word) is first driven on ``dn_tx_data``. The
+time for which a low ``dn_tx_ready`` holds that word on the port therefore
+counts toward the time allowed for the response.
+
+TIMEOUT = 0 or TICK_PERIOD = 0 turns the timeout off, which stops the ticks
+and nothing else. A tag whose age has already reached TIMEOUT still gets its
+timeout result. A quarantine ends only after its ticks, so it holds while the
+timeout is off, and no write of TICK_PERIOD or TIMEOUT ends it. An age or
+quarantine count takes TIMEOUT when it starts and keeps that value, and a
+count that starts while TIMEOUT is 0 runs for 15 ticks. A new TICK_PERIOD
+takes effect from the next tick, or at once while the timeout is off, which
+makes the first period after the timeout is turned on a whole TICK_PERIOD.
 
 Result order
 ------------
@@ -320,7 +336,10 @@ Offset   Name               Type  Reset           Description
 0x008    XOFF_LEVEL         RW    64              [6:0] receive FIFO level for xoff
 0x00C    TICK_PERIOD        RW    256             [15:0] core cycles per age tick
 0x010    TIMEOUT            RW    15              [3:0] ticks to timeout and quarantine
-0x014    DRAIN              RW    4096            [15:0] core cycles of drain after a core reset
+0x014    DRAIN              RW    4096            [15:0] core cycles of drain after a core
+                                                  reset, as DRAIN stands when that reset
+                                                  ends (a write during the drain applies
+                                                  from the next core reset)
 0x020    RANGE_INDEX        RW    0               [6:0] entry for commit and load
 0x024    RANGE_LOW          RW    0               [23:0] staged low bound
 0x028    RANGE_HIGH         RW    0               [23:0] staged high bound
@@ -331,11 +350,14 @@ Offset   Name               Type  Reset           Description
                                                   the staging registers
 0x040    PERF_SNAPSHOT      WO                    any write copies MERGE_RESULTS and
                                                   MERGE_OPEN_CYCLES into their snapshots
+                                                  at its address phase, so a read straight
+                                                  after it returns the new snapshots
 =======  =================  ====  ==============  ===========================================
 
 The registers from XOFF_LEVEL to RANGE_ACTION are reset by hrst_n only; a
 core reset leaves them, so the drain time survives it. Unused bits read as
-zero and are ignored on write.
+zero and are ignored on write. How soon STATUS follows a reset pin is not
+specified.
 
 Counters
 --------
@@ -344,7 +366,8 @@ All counters are 32 bits, read-only, count up from zero after their domain's
 reset and wrap. Counters in rx_up_clk, rx_dn_clk and tx_clk are read through a
 snapshot: the read's data phase waits while ``ahb_regs`` asks that domain for
 a copy, and ends with ERROR if the domain is in reset or no copy arrives
-within 64 hclk cycles (for example because its clock is stopped).
+within 64 hclk cycles (for example because its clock is stopped). How soon a
+counter follows the event at the pins that it counts is not specified.
 
 =======  =====================  =========  ==========================================
 Offset   Name                   Domain     Counts
@@ -388,16 +411,21 @@ flip-flops of its own clock, so a domain is in reset from the second rising
 edge at which the pin is sampled low, and leaves it at the second rising edge
 at which it is sampled high. Below, "edge N after the reset" counts the rising
 edges of the domain's clock from the first one that samples the pin high
-(edge 1). No port accepts a transfer while the logic behind it is in reset.
+(edge 1). No port accepts a transfer while the logic behind it is in reset,
+except the engine ports at the first edge of a core reset (see the core row).
 
 =========  ==========================================  ==========================================
 Reset      What it clears                              Ports
 =========  ==========================================  ==========================================
-core       window, tags, queues, range valid bits,     ``se_req_valid`` and ``se_rsp_ready`` low.
-           core counters; flushes all four crossing    From edge 3, ``se_rsp_ready`` is high. For
-           FIFOs. Requests in flight get no result.    DRAIN cycles after that no request is taken,
-           Bursts on ``up_tx`` and ``dn_tx`` that are  and every response and engine result is
-           cut short end with an inverted CRC.         dropped and counted.
+core       window, tags, queues, range valid bits,     ``se_req_valid`` and ``se_rsp_ready`` low
+           core counters; flushes all four crossing    from the edge after the domain enters
+           FIFOs. Requests in flight get no result.    reset. A transfer at that edge completes,
+           Bursts on ``up_tx`` and ``dn_tx`` that are  and its request or result is lost.
+           cut short end with an inverted CRC.         ``se_rsp_ready`` rises at edge 3, so the
+                                                       first transfer on ``se_rsp_*`` is at edge 4.
+                                                       For DRAIN cycles after edge 3 no request is
+                                                       taken, and every response and engine result
+                                                       is dropped and counted.
 rx_up      upstream receive framer, counters and the   Words are ignored. From edge 24 on, words
            host's xoff; flushes the upstream receive   are taken again.
            FIFO.

@@ -51,13 +51,19 @@ tx_clk     649.7 ps    transmit PLL, both framers       asynchronous to core_clk
 649.7 ps is 1/1.539 GHz rounded down, so the constraints are never easier than
 the line clock. Every clock carries 20 ps of setup and 8 ps of hold
 uncertainty, and every corner 5% OCV early and late. The macros have only a
-typical Liberty view, so their instances get a 10% derate.
+typical Liberty view, so their instances get a 10% derate on their delays. The
+view also has one flat 50 ps hold check, while a macro's hold requirement grows
+at the fast corner, so every hold check at a macro input is raised by 10%, to
+55 ps, at every corner.
 
 There are two modes. ``func`` times the five clocks above. ``shift`` creates
 one clock, ``test_clk``, at 5 ns on all five clock ports with ``scan_en``
 held at 1. A third set of constraints, ``capture``, times the scan capture
-cycle: the same test clock on all five ports with ``scan_en`` at 0 and none of
-the functional hold exceptions on the crossings. A Gray pointer flop feeding a
+cycle: the same test clock on all five ports and none of the functional hold
+exceptions on the crossings. ``scan_en`` is free there, with an input delay of
+30 ps to 1 ns after the test clock edge, so that its change between the last
+shift edge and the capture edge is timed through its tree to every scan flop
+and clock gate, for setup and hold. A Gray pointer flop feeding a
 synchronizer is hold-checked in neither func (false hold path) nor shift
 (``scan_en`` high), so without it new data could race through on the capture
 edge when the trees of two domains differ by their skew and OCV (review
@@ -220,9 +226,12 @@ ticks. The reset values, 256 and 15, give 3,840 cycles (2.46 us). A timed-out
 tag is kept out of the pool until the merge has read its timeout result, its
 request has left the downstream transmit FIFO, and another TIMEOUT ticks have
 passed since it left (the second review's cases 1 and 2). A response must
-reach the router within TIMEOUT - 1 tick periods of its request leaving the
-downstream transmit FIFO, and the next device must answer each request at most
-once. The protocol models showed that a duplicated response that arrives after
+have passed the downstream receive framer and FIFO within TIMEOUT - 1 tick
+periods of its request leaving the downstream transmit FIFO, so a stop of
+rx_dn_clk while it is on its way in counts too, and the next device must
+answer each request at most once. Turning the timeout off stops the ticks
+alone: a tag whose age has run out still gets its timeout result, and a
+quarantine holds until ticks come again. The protocol models showed that a duplicated response that arrives after
 its tag has been released answers the tag's next owner; quarantining every
 answered tag would prevent it but would cap forwarding at 256 requests a
 timeout period, so the rule is put on the next device instead. After a core reset the
@@ -321,8 +330,8 @@ Every tree has at most 380 ps of insertion delay and at most 60 ps of skew
 over all its sinks, macro clock pins included, and all five trees are built to
 one insertion target so that in ``shift`` the paths between domains see no
 more than the skew inside one. hclk is balanced to core_clk. The tx_clk tree
-runs from the south pin to both framers. The macros need 50 ps of hold on
-every input at every corner, so their clock pins are taken off the register
+runs from the south pin to both framers. The macros need 55 ps of hold on
+every input at every corner (see Clocks), so their clock pins are taken off the register
 tree at a point that clocks them early within the skew window, 20 ps before the
 register mean at the slow corner. Each macro gets a buffer of its own, which
 stands beside the tree net that it taps, so that the long wire to the macro
