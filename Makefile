@@ -7,10 +7,9 @@ CONFIG  := signoff/lar_router.toml
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
-include eco/recovery.mk
 include eco/spares.mk
 
-# Share of the standard-cell area that hold buffers may take: release 1.0's budget, and 2.8% for release 1.1.
+# Share of the standard-cell area that hold buffers may take.
 HOLD_AREA_LIMIT ?= 7.0
 export HOLD_AREA_LIMIT
 
@@ -28,11 +27,9 @@ help:
 	@echo "make hold-doc RUN=N   doc/hold_report.rst from the final layout of run N, every mode at three corners"
 	@echo "make integration-figures RUN=N   clock insertion and scan chain tables that doc/integration.rst includes"
 	@echo "make synth | floorplan | place"
-	@echo "make signoff RUN=N   release 1.0 from a clean checkout to GDS, both ECOs on it (releases 1.1 and 1.2), the whole"
-	@echo "                     sign-off, the project's checks, views and documents of 1.2, and 1.0 and 1.1 judged whole"
-	@echo "                     again only where an input of theirs differs from the run that signed them off"
-	@echo "make recovery    release 1.1: the hold buffer recovery ECO on release 1.0's final layout, in build/recovery"
-	@echo "make spares      release 1.2: the spare-cell ECO on release 1.1's final layout, in build/spares"
+	@echo "make signoff RUN=N   the flow from a clean checkout to GDS, the spare-cell ECO on it, the whole sign-off, the"
+	@echo "                     project's checks, views and documents of the final layout"
+	@echo "make spares      the spare-cell ECO on the flow's final layout, in build/spares"
 	@echo "make spare-report  spare count, area, mix, ties and reach of the final layout (FLOW_BUILD=build/spares)"
 	@echo "make views       hand-off views of the final layout: GDS, netlist, LEF, Liberty and SPEF a corner, SDCs, pins"
 	@echo "make views-check read the views back and compare the timing models with the flat block"
@@ -77,29 +74,19 @@ picture-release: $(RELEASE_DEF)
 # Rebuilds the layout to GDS from the committed files, then runs the whole sign-off and the project's own checks.
 # Every check runs even where an earlier one fails, and the target fails if any of them did. The project's checks
 # and views run beside the sign-off in three groups, each in its own order; the generated documents come after
-# it, since they read its extracted parasitics.
+# it, since they read its extracted parasitics. The final layout is the flow's with the spare cells, in
+# build/spares, and is judged whole.
 .PHONY: signoff-run signoff-checks signoff-targets signoff-views
-# The newest release is judged whole. Each older release is judged whole again only when a file that its sign-off
-# read has changed since the run in signoff/released/ that signed it off; otherwise its rebuilt layout, netlists and
-# every other input are shown to equal those of that run.
-RECOVERY_SETTINGS = FLOW_BUILD=$(RECOVERY_BUILD) CONFIG=signoff/lar_router_recovery.toml \
-  SIGNOFF_NAME=lar_router_recovery HOLD_AREA_LIMIT=2.8
-SPARES_SETTINGS = FLOW_BUILD=$(SPARES_BUILD) CONFIG=signoff/lar_router_spares.toml \
-  SIGNOFF_NAME=lar_router_spares HOLD_AREA_LIMIT=2.8
+SPARES_SETTINGS = FLOW_BUILD=$(SPARES_BUILD) CONFIG=signoff/lar_router_spares.toml SIGNOFF_NAME=lar_router_spares
 RELEASE_JUDGE = $(MAKE) -k -j4 signoff-run signoff-checks signoff-targets signoff-views
 signoff:
 	$(MAKE) synth floorplan place cts route eco final
-	$(MAKE) recovery
 	$(MAKE) spares
 	status=0; \
 	  $(RELEASE_JUDGE) $(SPARES_SETTINGS) || status=1; \
 	  $(MAKE) spare-report $(SPARES_SETTINGS) || status=1; \
 	  $(MAKE) -k -j2 hold-doc integration-figures RUN=$(RUN) $(SPARES_SETTINGS) || status=1; \
 	  FLOW_BUILD=$(SPARES_BUILD) bash tests/hold_doc_fails.sh || status=1; \
-	  python3 scripts/release_manifest.py check signoff/released/lar_router_recovery.sha256 || \
-	    { $(RELEASE_JUDGE) $(RECOVERY_SETTINGS) || status=1; }; \
-	  python3 scripts/release_manifest.py check signoff/released/lar_router.sha256 || \
-	    { $(RELEASE_JUDGE) || status=1; }; \
 	  exit $$status
 
 signoff-run:

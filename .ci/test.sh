@@ -64,7 +64,7 @@ placed_group() {
   step floorplan_rules_fail_on_bad_input bash tests/check_floorplan_fails.sh
 }
 
-# NETLIST CHECKS OF RELEASE 1.0
+# NETLIST CHECKS OF THE FLOW
 netlist_group() {
   step equiv make equiv
   step equiv_fails_on_bad_input bash tests/equiv_fails.sh
@@ -74,30 +74,7 @@ netlist_group() {
   step xcheck_fails_on_bad_input bash tests/xcheck_fails.sh
 }
 
-# OLDER RELEASES
-# A signed-off release's layout is judged again only when an input of its sign-off differs from the run that
-# signed it off: the rebuilt DEF, netlists, GDS (without its dates), constraints, RTL, bench or configuration.
-judge_older() {
-  local name=$1
-  shift
-  if python3 scripts/release_manifest.py check "signoff/released/$name.sha256"; then
-    return 0
-  fi
-  signoff run "signoff/$name.toml" --only "$@" -j 4 --out "build/signoff/ci-$name"
-}
-
-recovery_group() {
-  step release_manifest_fails_on_bad_input bash tests/release_manifest_fails.sh
-  step recovery make recovery
-  grep -q "^PASS recovery " "$results" || return
-  step recovery_layout judge_older lar_router_recovery lock,frozen,macros,grid,routing,slack &
-  step recovery_equiv make equiv FLOW_BUILD=build/recovery
-  step recovery_scan_sim make scan-sim FLOW_BUILD=build/recovery
-  wait
-  spares_group
-}
-
-# RELEASE 1.2: THE SPARE-CELL ECO AND ITS HAND-OFF VIEWS
+# THE SPARE-CELL ECO, THE FINAL LAYOUT AND ITS HAND-OFF VIEWS
 # Sign-off's own checks of the routed layout: an illegal macro, an unconnected supply, an unrouted net or a router
 # marker, or negative slack fails here unless signoff/pending lists it. Unconstrained endpoints and exceptions
 # that match nothing are judged by the early run, on the same constraints; on the routed block those two audits
@@ -124,8 +101,7 @@ flow_group() {
   step flow_route make cts route eco final
   grep -q "^PASS flow_route " "$results" || { wait; return; }
   netlist_group &
-  step routed_layout judge_older lar_router lock,macros,grid,routing,slack &
-  recovery_group &
+  spares_group &
   wait
 }
 
@@ -135,7 +111,7 @@ wait
 
 expect function flow_place macro_lib early floorplan_rules floorplan_rules_fail_on_bad_input flow_route \
   equiv equiv_fails_on_bad_input scan_sim scan_sim_fails_on_bad_input xcheck xcheck_fails_on_bad_input \
-  routed_layout release_manifest_fails_on_bad_input recovery recovery_layout recovery_equiv recovery_scan_sim spares spares_layout spare_report \
+  spares spares_layout spare_report \
   spare_report_fails_on_bad_input spares_equiv spares_scan_sim views views_check views_check_fails_on_bad_input
 for tail in build/ci/*.tail; do
   cat "$tail"

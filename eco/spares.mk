@@ -1,12 +1,14 @@
 # SPARE CELLS
-# Release 1.2 is an ECO on release 1.1's final database: the fillers come out, the spare clusters of
+# The spare cells are an ECO on the flow's final database: the fillers come out, the spare clusters of
 # eco/spare_clusters.tsv are placed with every other cell held, their tie nets are routed and the fillers laid
-# again, in a build folder of its own. Releases 1.0 and 1.1 stay as their own rules leave them.
+# again, in a build folder of its own. The flow's build stays as its own rules leave it.
+LAYOUT_BUILD = build/flow
+LAYOUT_RESULTS = $(LAYOUT_BUILD)/orfs/results/asap7/lar_router/base
 SPARES_BUILD = build/spares
 SPARES_RESULTS = $(SPARES_BUILD)/orfs/results/asap7/lar_router/base
 SPARES_ORFS = $(ORFS) FLOW_BUILD=$(SPARES_BUILD)
 SPARE_PLAN ?= eco/spare_clusters.tsv
-SPARES_INPUTS = $(RECOVERY_RESULTS)/6_final.odb $(RECOVERY_RESULTS)/6_final.sdc $(RECOVERY_RESULTS)/hold_buffers.tsv \
+SPARES_INPUTS = $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.sdc $(LAYOUT_RESULTS)/hold_buffers.tsv \
   $(FUNC_SDC) flow/config.mk eco/spares.tcl eco/spare_mix.tsv $(SPARE_PLAN)
 
 .PHONY: spares spares-plan spare-report
@@ -14,7 +16,7 @@ spares: $(SPARES_BUILD)/final.def
 
 ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(SPARES_BUILD)))
 
-$(SPARES_BUILD)/spares.stamp: $(RECOVERY_BUILD)/final.def flow_force
+$(SPARES_BUILD)/spares.stamp: $(LAYOUT_BUILD)/final.def flow_force
 	@mkdir -p $(@D)
 	@sha256sum $(SPARES_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -22,11 +24,11 @@ $(SPARES_BUILD)/spares.stamp: $(RECOVERY_BUILD)/final.def flow_force
 $(SPARES_BUILD)/eco.def: $(SPARES_BUILD)/spares.stamp
 	rm -rf $(SPARES_BUILD)/orfs
 	mkdir -p $(SPARES_RESULTS)
-	cp $(RECOVERY_RESULTS)/6_final.odb $(SPARES_RESULTS)/5_5_release.odb
-	cp $(RECOVERY_RESULTS)/6_final.sdc $(SPARES_RESULTS)/5_route.sdc
-	cp $(RECOVERY_RESULTS)/hold_buffers.tsv $(SPARES_RESULTS)/hold_buffers.tsv
+	cp $(LAYOUT_RESULTS)/6_final.odb $(SPARES_RESULTS)/5_5_start.odb
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(SPARES_RESULTS)/5_route.sdc
+	cp $(LAYOUT_RESULTS)/hold_buffers.tsv $(SPARES_RESULTS)/hold_buffers.tsv
 	cp $(FUNC_SDC) $(SPARES_RESULTS)/func.sdc
-	SPARE_MIX=$(CURDIR)/eco/spare_mix.tsv SPARE_PLAN=$(abspath $(SPARE_PLAN)) ECO_INPUT=5_5_release \
+	SPARE_MIX=$(CURDIR)/eco/spare_mix.tsv SPARE_PLAN=$(abspath $(SPARE_PLAN)) ECO_INPUT=5_5_start \
 	  ECO_OUTPUT=5_route $(SPARES_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/spares.tcl RUN_LOG_NAME_STEM=5_5_spares > /dev/null
 	test -f $(SPARES_RESULTS)/5_route.odb
 	grep -h "^Spares:" $(SPARES_BUILD)/orfs/logs/asap7/lar_router/base/5_5_spares.log
@@ -46,9 +48,9 @@ $(SPARES_BUILD)/final.def: $(SPARES_BUILD)/eco.def flow/macro_lib.tcl
 	mv $@.tmp $@
 endif
 
-# The plan is made from release 1.1's final layout and committed; this target makes it again.
-spares-plan: $(RECOVERY_BUILD)/final.def
-	python3 eco/plan_spares.py --def $(RECOVERY_RESULTS)/6_final.def --mix eco/spare_mix.tsv --output eco/spare_clusters.tsv
+# The plan is made from the flow's final layout and committed; this target makes it again.
+spares-plan: $(LAYOUT_BUILD)/final.def
+	python3 eco/plan_spares.py --def $(LAYOUT_RESULTS)/6_final.def --mix eco/spare_mix.tsv --output eco/spare_clusters.tsv
 
 # Count, area, mix, ties and reach of the spares in the final layout.
 spare-report:

@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# RELEASE 1.1 DATABASE
+# FINAL DATABASE OF THE FLOW
 set ::clock_tree_built 1
 load_design $::env(ECO_INPUT).odb func.sdc
 set_propagated_clock [all_clocks]
@@ -40,7 +40,7 @@ global_route -start_incremental
 
 # CREATE
 # Every cell of a cluster starts on the cluster's centre; legalization then spreads them over the nearest free
-# sites while every cell of release 1.1 is locked where it stands.
+# sites while every cell of the flow's layout is locked where it stands.
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {

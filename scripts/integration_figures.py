@@ -208,8 +208,8 @@ def scan_text(chains, flops, spares, clocks, stamp):
         "gives at its output the complement of what was shifted in.")
     if spares:
         add("")
-        add(f"The {spares:,} spare flops (``spare_*``) that release 1.2 adds are outside the chains, because "
-            "stitching them in would reorder the chains of the signed-off layout. The scan shift simulation names "
+        add(f"The {spares:,} spare flops (``spare_*``) that the spare-cell ECO adds are outside the chains, because "
+            "stitching them in would reorder the chains of the flow's layout. The scan shift simulation names "
             "them as an exception and requires their scan input and scan enable to be tied off.")
     add("")
     add(stamp)
