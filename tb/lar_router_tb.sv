@@ -2716,6 +2716,50 @@ module lar_router_tb;
     settle("timeout results with the timeout off", 20000);
   endtask
 
+  // A forward that is never answered is classified while TIMEOUT is 0, and
+  // TIMEOUT is then written 2. Its age keeps the 15 ticks it started with, and
+  // the first tick after the write can come within one period. A period as
+  // long as the allowed latency makes an age of 16 ticks fail as well.
+  localparam int AGE_TICK_PERIOD = 64;
+
+  task automatic age_started_with_timeout_off();
+    lar_request r;
+    longint written, elapsed;
+    int waited;
+    device_hold_all = 1;
+    set_timeout(0, AGE_TICK_PERIOD);
+    wait_core(16);
+
+    host_single_slot = 1;
+    host_burst(1);
+    host_single_slot = 0;
+    r = model.requests[model.requests.size() - 1];
+    waited = 0;
+    while (!r.seen_forward) begin
+      wait_core(8);
+      waited += 8;
+      if (waited > 400) bench_fail($sformatf("request %0d never reached the next device with the timeout off", r.id));
+    end
+
+    set_timeout(2, AGE_TICK_PERIOD);
+    written = core_cycle;
+    waited = 0;
+    while (!r.done) begin
+      wait_core(8);
+      waited += 8;
+      if (waited > 15 * AGE_TICK_PERIOD + 1000)
+        bench_fail($sformatf("no timeout result for request %0d, classified while TIMEOUT was 0", r.id));
+    end
+    elapsed = r.result_cycle - written;
+    $display("timeout result %0d core cycles after TIMEOUT 2 was written, for a forward classified while TIMEOUT was 0", elapsed);
+    if (!r.timed_out || elapsed <= longint'(14 * AGE_TICK_PERIOD) || elapsed > longint'(15 * AGE_TICK_PERIOD) + longint'(TIMEOUT_LATENCY))
+      bench_fail($sformatf("timeout result %0d core cycles after TIMEOUT 2 was written, for request %0d classified while TIMEOUT was 0 (15 ticks of %0d expected)",
+                           elapsed, r.id, AGE_TICK_PERIOD));
+    device_pending.delete();
+    device_hold_all = 0;
+    set_timeout(3, 16);
+  endtask
+
   // PERF_SNAPSHOT, then reads of both snapshots in the next two address
   // phases, at rest. The master process is idle here, and the three transfers
   // are driven back to back from this task. They are driven and sampled at the
@@ -2774,6 +2818,7 @@ module lar_router_tb;
     reg_write(REG_PERF_SNAPSHOT, 1);
     quarantine_with_timeout_off();
     expiry_with_timeout_off();
+    age_started_with_timeout_off();
     snapshot_straight_after_write();
     check_counters();
     pass();
