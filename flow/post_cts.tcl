@@ -171,6 +171,10 @@ proc macro_pin_location {inst_name pin} {
 # from any tap of the right arrival.
 set ::macro_buffer_sizes {BUFx2_ASAP7_75t_L 1.6 BUFx3_ASAP7_75t_L 1.25 BUFx4_ASAP7_75t_L 1.0 BUFx6f_ASAP7_75t_L 0.8
   BUFx8_ASAP7_75t_L 0.7 BUFx12f_ASAP7_75t_L 0.6}
+# BUFx2 is never chosen: two macro clock pins load it so heavily that its slew reached 0.32 ns on a 6 um wire
+# and 0.40 ns on a 63 um one at the slow corner (run 021), against the 0.32 ns limit.
+set ::macro_buffer_candidates {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L}
 
 proc macro_aims {clocks} {
   set aims {}
@@ -222,7 +226,8 @@ proc tune_macro_clocks {clocks rounds size_rounds} {
         if {$distance > 80.0 && $net ne $input_net} {
           continue
         }
-        dict for {candidate factor} $::macro_buffer_sizes {
+        foreach candidate $::macro_buffer_candidates {
+          set factor [dict get $::macro_buffer_sizes $candidate]
           set cost [expr {abs($time + $unit * $factor - $aim) + 0.05 * $distance}]
           if {$cost < $best_cost} {
             set best_cost $cost
