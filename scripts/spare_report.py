@@ -115,8 +115,11 @@ def read_lefs(paths):
                 if not direction:
                     raise InputError(f"{path}: pin {pin[1]} of {found[1]} has no direction")
                 (outputs if direction[1] == "OUTPUT" else inputs).append(pin[1])
+            kind = re.search(r"^\s*CLASS\s+([\w ]+?)\s*;", found[2], re.M)
+            if not kind:
+                raise InputError(f"{path}: macro {found[1]} without a class")
             macros[found[1]] = {"width": float(size[1]), "height": float(size[2]), "inputs": inputs,
-                                "outputs": outputs}
+                                "outputs": outputs, "class": kind[1].split()}
     return sites, macros
 
 
@@ -170,6 +173,30 @@ def def_rows(data, path):
     if not rows:
         raise InputError(f"{path}: no ROW statements")
     return rows
+
+
+# Area of the logic cells that are not spares: every standard cell other than taps, fillers and decaps, as the
+# cell report counts them.
+def def_logic_area(data, path, macros):
+    start, end = section(data, b"COMPONENTS", path)
+    area = 0.0
+    unknown = set()
+    for found in re.finditer(rb"^\s*- (\S+)\s+(\S+)", data[start:end], re.M):
+        name, cell = found[1].decode(), found[2].decode()
+        if name.startswith("spare_"):
+            continue
+        if cell not in macros:
+            unknown.add(cell)
+            continue
+        kind = macros[cell]["class"]
+        if kind[0] != "CORE" or kind[1:] in (["WELLTAP"], ["SPACER"]):
+            continue
+        area += macros[cell]["width"] * macros[cell]["height"]
+    if unknown:
+        raise InputError(f"{path}: components of cells without a LEF: {', '.join(sorted(unknown))}")
+    if area <= 0.0:
+        raise InputError(f"{path}: no logic cells")
+    return area
 
 
 # Components named spare_*, whatever their name says after that.
@@ -355,6 +382,7 @@ def check(arguments, report):
     data = read_def(arguments.layout)
     units = def_units(data, arguments.layout)
     spares = def_spares(data, arguments.layout)
+    base_area = arguments.base_area or def_logic_area(data, arguments.layout, macros)
     nets = def_spare_nets(data, arguments.layout)
     all_rows = def_rows(data, arguments.layout)
     del data
@@ -411,10 +439,10 @@ def check(arguments, report):
     spare_cells = [name for name in spares if name not in tie_names]
     spare_area = sum(area(name) for name in spare_cells)
     tie_area = sum(area(name) for name in ties)
-    share = 100.0 * (spare_area + tie_area) / arguments.base_area
+    share = 100.0 * (spare_area + tie_area) / base_area
     report.rule("area", arguments.share_min <= share <= arguments.share_max,
                 f"{len(spare_cells):,} spares and {len(ties):,} tie cells in {len(members)} clusters take "
-                f"{spare_area:.2f} + {tie_area:.2f} um2, {share:.2f}% of {arguments.base_area:,.1f} um2 "
+                f"{spare_area:.2f} + {tie_area:.2f} um2, {share:.2f}% of the other logic cells' {base_area:,.1f} um2 "
                 f"(from {arguments.share_min:.1f} to {arguments.share_max:.1f}%)")
 
     # MIX
@@ -591,7 +619,8 @@ def main():
     parser.add_argument("--plan", default="eco/spare_clusters.tsv")
     parser.add_argument("--mix", default="eco/spare_mix.tsv")
     parser.add_argument("--lef", action="append", help="LEF with the sites and cells (repeat; default the kit's)")
-    parser.add_argument("--base-area", type=float, default=17226.9, help="standard-cell area, um2")
+    parser.add_argument("--base-area", type=float, help="standard-cell area, um2 (default: the layout's logic cells "
+                        "other than the spares)")
     parser.add_argument("--share-min", type=float, default=1.0, help="percent of the base area")
     parser.add_argument("--share-max", type=float, default=2.0, help="percent of the base area")
     parser.add_argument("--coverage-limit", type=float, default=30.0, help="um")
@@ -599,7 +628,7 @@ def main():
     action.add_argument("--list", metavar="OUT", help="write the spare-cell list and check nothing")
     action.add_argument("--compare", metavar="LIST", help="check a spare-cell list against the DEF")
     arguments = parser.parse_args()
-    if arguments.base_area <= 0:
+    if arguments.base_area is not None and arguments.base_area <= 0:
         parser.error("--base-area must be positive")
 
     report = Report()
