@@ -134,21 +134,54 @@ proc distance_to_net {net x y} {
 
 # A macro buffer stands beside the tree net that it taps, so that the long wire to the macro hangs on the macro
 # buffer and not on the tree: with the buffers at the macros (run 013) the wires slowed whole branches, and the
-# registers went from 18 to 49 ps apart.
+# registers went from 18 to 49 ps apart. It keeps 6 um from every other macro buffer, because four of them beside
+# one leaf buffer in run 021 took the static drop on VDD to 3.46% there; where no sink of the net allows that,
+# it takes the nearest.
+set ::macro_buffer_spacing 6.0
+
 proc place_beside_net {buffer net x y} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set spacing [expr {$::macro_buffer_spacing * $dbu}]
+  set others {}
+  if {[info exists ::macro_buffers]} {
+    foreach entry $::macro_buffers {
+      set other [$block findInst [lindex $entry 0]]
+      if {$other ne "NULL" && $other ne $buffer && [$other isPlaced]} {
+        lappend others [$other getLocation]
+      }
+    }
+  }
   set best ""
   set best_distance 1e30
+  set nearest ""
+  set nearest_distance 1e30
   foreach iterm [$net getITerms] {
-    if {[$iterm getInst] eq $buffer} {
+    set inst [$iterm getInst]
+    if {$inst eq $buffer || [string match clock_macro_* [$inst getName]]} {
       continue
     }
-    lassign [[$iterm getInst] getLocation] ix iy
+    lassign [$inst getLocation] ix iy
     set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$distance < $best_distance} {
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest [list $ix $iy]
+    }
+    set clear 1
+    foreach location $others {
+      lassign $location ox oy
+      if {abs($ix - $ox) + abs($iy - $oy) < $spacing} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear && $distance < $best_distance} {
       set best_distance $distance
       set best [list $ix $iy]
     }
+  }
+  if {$best eq ""} {
+    set best $nearest
   }
   if {$best eq ""} {
     return
