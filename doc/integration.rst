@@ -5,13 +5,11 @@ Orvieto-LAR integration notes
 netlist, LEF abstract, Liberty timing views and SPEF at the slow, typical and
 fast corners, the constraints of the func, shift and capture modes, the pin
 order and the Orvieto-LAR hold report (``make views``, ``make hold-doc``).
-The figures below are those of release 1.2 (run 020): the final layout of
-release 1.0 (run 015), routed from the frozen RTL, with the hold buffers that
-no mode or corner needs taken out by an ECO (release 1.1, run 017) and spare
-cells added by a second ECO. Both ECOs keep the clock tree, and release 1.2
-measures the same timing, power and IR figures as release 1.1. Where release
-1.0's figure differs, it is given in parentheses. The generated clock
-insertion, scan chain and hold tables name the run that made them.
+The figures below are those of run 021: the flow's final layout of the RTL as
+it stands, with spare cells added by an ECO that keeps every other cell where
+it is. Where release 1.1 (run 017), the last tagged release, differs, its
+figure is given in parentheses. The generated clock insertion, scan chain and
+hold tables name the run that made them.
 
 These notes give what the chip top must provide and respect. What each port
 and register does is in the Orvieto-LAR interface specification.
@@ -66,12 +64,11 @@ later than that mean moves the budget of its paths by the difference.
 .. include:: clock_insertion.rst
 
 Every tree lies within 60 ps over all its sinks, SRAM clock pins included, at
-both corners (core_clk 44.9 ps at the slow corner; 44.8 ps in release 1.0,
-its registers within 25.0 ps). The SRAM clock pins are aimed 20 ps before the registers' mean at
-the slow corner, as the macros' 55 ps of hold needs, and lie within 18 ps of
-that aim. Sign-off's check that each clock's port registers
-lie within 32 ps of their mean passes on run 017 (core_clk 9.9 ps at the slow
-corner, as in release 1.0).
+both corners (core_clk 45.7 ps at the slow corner; 44.9 ps in release 1.1).
+The SRAM clock pins are aimed 20 ps before the registers' mean at the slow
+corner, as the macros' 55 ps of hold needs. Sign-off's check that each clock's
+port registers lie within 32 ps of their mean passes on run 021 (14.9 ps at
+worst; 9.9 ps in release 1.1).
 
 Test clock
 ----------
@@ -82,8 +79,8 @@ five pins at once, so the block assumes that the five pins switch at the same
 time, within the 8 ps hold uncertainty that the constraints carry. The five
 trees inside the block differ by the spread in the second table above, which
 the hold repair in shift and capture has already covered. The top must add
-nothing to it. Sign-off found +6.9 ps of hold slack at worst on run 017 (+7.8
-ps in release 1.0), so
+nothing to it. Sign-off found +8.9 ps of hold slack at worst on run 021 (+6.9
+ps in release 1.1), so
 any difference between the five pins beyond the uncertainty comes off that
 margin.
 
@@ -214,30 +211,27 @@ Power
 -----
 
 The supply pins are the block's VDD and VSS straps on M7, 14 of each, in the
-gaps between the key-distribution blockages. The block takes 160.7 mW from its
-0.7 V supply on the testbench's sustained workload, about 230 mA (sign-off's
-power check on run 017; 161.5 mW in release 1.0).
+gaps between the key-distribution blockages. The block takes 162.6 mW from its
+0.7 V supply on the testbench's sustained workload, about 232 mA (sign-off's
+power check on run 021; 160.7 mW in release 1.1).
 
 Static IR drop must stay within 3% of the supply on each rail. Sign-off's IR
-check on run 017, static and with ideal supplies at the block's M7 pins,
+check on run 021, static and with ideal supplies at the block's M7 pins,
 measured the block's own drop:
 
 ====  =================  ==========================
 Rail  Block's own drop   Left of 3% for the top
 ====  =================  ==========================
-VDD   2.71% (19.0 mV)    0.29% (2.0 mV)
-VSS   2.63% (18.4 mV)    0.37% (2.6 mV)
+VDD   1.39% (9.7 mV)     1.61% (11.3 mV)
+VSS   1.37% (9.6 mV)     1.63% (11.4 mV)
 ====  =================  ==========================
 
 Where the chip's 3% is counted from its supply to the cells, the top's own
-drop down to the block's M7 straps must stay within what is left.
-Run 013's layout of the same RTL measured 1.47% and 1.15%. The rise came with
-run 014's clock tree, whose SRAM clock buffers now include large ones beside
-their taps: sign-off puts the worst points of runs 015 and 017 at two of them
-(``clock_macro_23`` on VDD, ``clock_macro_25`` on VSS), beside the local store
-banks. Release 1.0 measured 2.72% and 2.64%. The recovery ECO keeps the clock
-tree, and spreading those buffers was not tried, so the block's share may
-still come down.
+drop down to the block's M7 straps must stay within what is left. The worst
+points on both rails lie at the SRAM clock buffer ``clock_macro_21`` beside
+the local store banks. Release 1.1 measured 2.71% and 2.63%, with four SRAM
+clock buffers and a large leaf buffer side by side there; the macro buffers
+now keep 6 um from each other where their tap nets allow.
 
 The SRAM macros are taken at 2.5 mW each for power and IR, 105 mW for all 42.
 The kit's macro Liberty gives each clock pin 1.345 pJ a transition, about
@@ -279,7 +273,7 @@ Link flow control
 Metal-only changes
 ------------------
 
-The block carries 84 clusters of spare cells over the whole standard-cell
+The block carries 83 clusters of spare cells over the whole standard-cell
 area, so that a late functional fix can be made in metal alone. Every
 cluster holds the same cells, all in the RVT flavour that three quarters of
 the block's logic uses:

@@ -270,8 +270,8 @@ stage. Flops are swapped to scan flops after the floorplan and stitched by
 location after the first global placement. In ``shift`` the five trees run
 from one test clock, so they are built to one common insertion target.
 
-The spare flops of release 1.2 (``spare_*``) stay outside the 16 chains,
-because stitching them in would reorder the chains of the signed-off layout.
+The spare flops (``spare_*``) stay outside the 16 chains, because stitching
+them in would reorder the chains of the flow's layout.
 The scan shift simulation names them as an exception and fails if one of them
 sits on a chain or has its scan input or scan enable untied.
 
@@ -367,14 +367,14 @@ under 25% of cells.
 Spare cells
 -----------
 
-Release 1.2 adds spare clusters to release 1.1's routed layout, by an ECO
-that keeps every other cell where it is, so that a late fix can be made in
-metal alone. The mix of a cluster follows the block's own cell use and what a
+An ECO adds spare clusters to the flow's routed layout and keeps every other
+cell where it is, so that a late fix can be made in metal alone. The mix of a cluster follows the block's own cell use and what a
 small fix needs: inverters and buffers in two drive strengths, NAND2, NOR2,
 AOI21, OAI21, AOI22, OAI22, XOR2 and XNOR2, two AO22 for a 2:1 select (the
-library has no mux), two of the block's scan flip-flops (``SDFHx1``, 23,191 of
-its 24,982 registers in release 1.1) and one of its clock gates (``ICGx1``).
-All are RVT, the flavour of 75,554 of release 1.1's 102,039 logic cells. Four
+library has no mux), two of the block's scan flip-flops (``SDFHx1``, 23,924 of
+its 24,981 registers in run 021) and one of its clock gates (``ICGx1``).
+All are RVT, the flavour of 82,517 of the flow's 109,750 logic cells in run
+021. Four
 ``TIELOx1`` cells tie a cluster's 53 inputs, so that no tie net has more than
 14 loads. A cluster has 23 spares and 4 tie cells, 3.237 um2.
 
@@ -388,24 +388,23 @@ um, one point for every 578 um2. Each point may move up to 5 um to the spot
 with the least logic density and routing use around it that still has one and
 a half times a cluster's area of filler and decap to clear, which keeps
 within the 24 um. A point that falls on a macro is dropped, and a centre is
-added wherever a site would otherwise lie farther than 24 um. Six were added
-so, four in the strip under the southern macro row and two on the west edge.
+added wherever a site would otherwise lie farther than 24 um. On run 021's
+layout ten were added so, five along the south edge, three along the north
+edge, one on the west edge and two beside macros.
 
 A centre also keeps 6 um in x and 4 um in y from every SRAM clock buffer
-(``clock_macro_*``). In the first layout of release 1.2 a cluster stood on the
-rows of ``clock_macro_21`` to ``clock_macro_25``, at the east edge of the
-local store, and sign-off's static IR drop at ``clock_macro_25`` rose from
-2.63% to 2.70% of the supply on VSS, although all 2,187 spare and tie cells
-together draw 0.28 uW. With that cluster moved 6 um south, VDD and VSS read
-2.71% and 2.63% again, as in release 1.1.
+(``clock_macro_*``). In run 019 a cluster stood on the rows of
+``clock_macro_21`` to ``clock_macro_25``, at the east edge of the local store,
+and sign-off's static IR drop at ``clock_macro_25`` rose from 2.63% to 2.70%
+of the supply on VSS, although all the spare and tie cells together drew 0.28
+uW. With that cluster moved 6 um south, VSS read 2.63% again.
 
-This gives 81 clusters: 1,863 spares and 324 tie cells, 262.2 um2, which is
-1.52% of release 1.1's 17,226.9 um2 of standard cells (the aim was 1% to 2%).
-Around the chosen centres the logic fills 43% of the rows against 58% over
-the block, and the routing uses 16% of the M2 to M7 tracks against 27%
-(``eco/plan_spares.py`` on release 1.1's final DEF). Of the 81 clusters, 25
-stand where the logic fills more than 60% of the rows, since coverage leaves
-no choice there.
+On run 021's layout this gives 83 clusters: 1,909 spares and 332 tie cells,
+268.7 um2, which is 1.51% of the other 17,794.4 um2 of logic cells (the aim
+was 1% to 2%). Around the chosen centres the logic fills 45% of the rows
+against 59% over the block, and the routing uses 16% of the M2 to M7 tracks
+against 27% (``eco/plan_spares.py`` on the flow's final DEF). The farthest row
+site lies 26.2 um from a whole cluster.
 
 RTL freeze
 ----------
@@ -416,7 +415,9 @@ with the macros. The last changes before the freeze took the late engine
 inputs off wide loads and clock-gate enables: the request side now alternates
 between two held registers behind a select, and the result registers are
 gated by the registered ``se_rsp_ready``. A later RTL change needs a reason from a report, a review finding or a failing
-test.
+test. Run 021 took four repairs, each with a test that failed before it (the
+testbench run ``registers``), and synthesis then gave 85,303 cells, 24,981 of
+them registers.
 
 The block is one flat level, so timing across a hierarchy of partitions does
 not arise: sign-off times the whole netlist at once in every mode and corner.

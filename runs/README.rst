@@ -53,6 +53,12 @@ Run    Stage reached         WNS (ps)           TNS (ps)     Hold (ps)     Overf
        of SRAM clock                                                                  0 opens                    spares 262 um2
        buffers, whole
        sign-off of 1.2
+021    RTL repairs, macro    +3.5               0            +8.9          n/a        0,           85,303 synth  18,063 cells,
+       hold allowance,                                                                0 opens                    spares 269 um2
+       scan_en timed, new
+       layout, clean
+       checkout, whole
+       sign-off
 =====  ====================  =================  ===========  ============  =========  ===========  ============  =============================
 
 Run 014's whole sign-off passed every check of the design and failed only its record, which that run did not
@@ -112,3 +118,9 @@ The long run is run 016's testbench run that takes a counter into its third byte
 runs. Commit 9e93667 later mended the routed ECO's guard against a second delay buffer, and run again on run 015's
 routed database it wrote the same database. Run 018's clean checkout measured every figure again and found each the
 same.
+
+Run 021 laid the block out again from four RTL repairs and two constraint changes, with the spare-cell ECO on
+the flow's own layout. Its first layout failed sign-off's slew check at a BUFx2 SRAM clock buffer, its second
+the static IR drop (3.46% on VDD) where four SRAM clock buffers stood together; the third, from a clean
+checkout, ended SIGNOFF PASS with IR at 1.39% and 1.37%, and one arc of the views' check 8.02 ps off against
+8 ps.
