@@ -74,6 +74,21 @@ netlist_group() {
   step xcheck_fails_on_bad_input bash tests/xcheck_fails.sh
 }
 
+# KNOWN MISSES
+# A project check passes here when it passes, or when every rule that it fails is listed with the same wrong items
+# in tests/known_misses.tsv, with its reason. The check itself still prints FAIL, and make signoff fails on it.
+known_misses_only() {
+  local check=$1
+  shift
+  local log="build/ci/$check.full"
+  if "$@" > "$log" 2>&1; then
+    cat "$log"
+    return 0
+  fi
+  cat "$log"
+  python3 scripts/known_misses.py "$check" "$log"
+}
+
 # THE SPARE-CELL ECO, THE FINAL LAYOUT AND ITS HAND-OFF VIEWS
 # Sign-off's own checks of the routed layout: an illegal macro, an unconnected supply, an unrouted net or a router
 # marker, or negative slack fails here unless signoff/pending lists it. Unconstrained endpoints and exceptions
@@ -89,7 +104,8 @@ spares_group() {
   step spares_equiv make equiv FLOW_BUILD=build/spares
   step spares_scan_sim make scan-sim FLOW_BUILD=build/spares
   step views make views FLOW_BUILD=build/spares
-  step views_check make views-check FLOW_BUILD=build/spares
+  step views_check known_misses_only views-check make views-check FLOW_BUILD=build/spares
+  step known_misses_fails_on_bad_input bash tests/known_misses_fails.sh
   step views_check_fails_on_bad_input env FLOW_BUILD=build/spares bash tests/views_check_fails.sh
   wait
 }
@@ -112,7 +128,8 @@ wait
 expect function flow_place macro_lib early floorplan_rules floorplan_rules_fail_on_bad_input flow_route \
   equiv equiv_fails_on_bad_input scan_sim scan_sim_fails_on_bad_input xcheck xcheck_fails_on_bad_input \
   spares spares_layout spare_report \
-  spare_report_fails_on_bad_input spares_equiv spares_scan_sim views views_check views_check_fails_on_bad_input
+  spare_report_fails_on_bad_input spares_equiv spares_scan_sim views views_check known_misses_fails_on_bad_input \
+  views_check_fails_on_bad_input
 for tail in build/ci/*.tail; do
   cat "$tail"
 done

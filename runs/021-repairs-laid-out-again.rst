@@ -169,5 +169,10 @@ Not run
 
 - ``signoff run signoff/lar_router_spares.toml --release`` and a tag: this
   layout is not a release.
-- A CI trial of the final commit before it landed.
+- A CI trial of the final commit. ``bash .ci/run`` ran on a clean clone of
+  cff6141 with an empty HOME in 31 minutes: 21 steps passed, and
+  ``views_check`` and its failing case failed on the one arc above. CI now
+  passes a project check that fails only on a miss listed in
+  ``tests/known_misses.tsv``; both steps, and the new failing case of that
+  filter, were run again by hand on that clone's build and passed.
 - A hold buffer recovery for this layout (see the README's open items).

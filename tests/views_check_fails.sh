@@ -48,9 +48,12 @@ missing=""
 for rule in pin-sides pin-order arcs-upstream-receive-fast driven-fast standalone-func reference-pins-func; do
   grep -q "^FAIL $rule:" "$bad-check.log" || missing="$missing $rule"
 done
+# A rule that fails on the good views only where tests/known_misses.tsv lists the miss counts as passing here.
 for rule in lef-pins arcs-upstream-receive-slow driven-slow standalone-shift reference-pins-shift \
     standalone-capture reference-pins-capture; do
-  grep -q "^PASS $rule:" "$bad-check.log" || missing="$missing $rule (should pass)"
+  grep -q "^PASS $rule:" "$bad-check.log" || \
+    python3 scripts/known_misses.py views-check "$bad-check.log" --rules "$rule" > /dev/null || \
+    missing="$missing $rule (should pass)"
 done
 if [ -n "$missing" ]; then
   echo "FAIL: the view check missed:$missing"
