@@ -174,5 +174,6 @@ Not run
   ``views_check`` and its failing case failed on the one arc above. CI now
   passes a project check that fails only on a miss listed in
   ``tests/known_misses.tsv``; both steps, and the new failing case of that
-  filter, were run again by hand on that clone's build and passed.
+  filter, were run again by hand on that clone's build and passed. A second
+  trial, of commit 67853ad, passed all 24 steps in 30 minutes.
 - A hold buffer recovery for this layout (see the README's open items).
