@@ -1,7 +1,9 @@
-# SPARE CELLS
-# The spare cells are an ECO on the flow's final database: the fillers come out, the spare clusters of
-# eco/spare_clusters.tsv are placed with every other cell held, their tie nets are routed and the fillers laid
-# again, in a build folder of its own. The flow's build stays as its own rules leave it.
+# SCAN INPUT BUFFERS AND SPARE CELLS
+# The final layout is an ECO on the flow's final database, in a build folder of its own, in two steps. Each
+# scan input first gets a buffer of its own beside its port (eco/scan_inputs.tcl). Then the spare clusters of
+# eco/spare_clusters.tsv are placed (eco/spares.tcl). In each step the fillers come out, the new cells are
+# placed with every other cell held, their nets are routed and the fillers laid again. The flow's build stays
+# as its own rules leave it.
 LAYOUT_BUILD = build/flow
 LAYOUT_RESULTS = $(LAYOUT_BUILD)/orfs/results/asap7/lar_router/base
 SPARES_BUILD = build/spares
@@ -9,7 +11,7 @@ SPARES_RESULTS = $(SPARES_BUILD)/orfs/results/asap7/lar_router/base
 SPARES_ORFS = $(ORFS) FLOW_BUILD=$(SPARES_BUILD)
 SPARE_PLAN ?= eco/spare_clusters.tsv
 SPARES_INPUTS = $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.sdc $(LAYOUT_RESULTS)/hold_buffers.tsv \
-  $(FUNC_SDC) flow/config.mk eco/spares.tcl eco/spare_mix.tsv $(SPARE_PLAN)
+  $(FUNC_SDC) flow/config.mk eco/scan_inputs.tcl eco/spares.tcl eco/spare_mix.tsv $(SPARE_PLAN)
 
 .PHONY: spares spares-plan spare-report
 spares: $(SPARES_BUILD)/final.def
@@ -28,7 +30,11 @@ $(SPARES_BUILD)/eco.def: $(SPARES_BUILD)/spares.stamp
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(SPARES_RESULTS)/5_route.sdc
 	cp $(LAYOUT_RESULTS)/hold_buffers.tsv $(SPARES_RESULTS)/hold_buffers.tsv
 	cp $(FUNC_SDC) $(SPARES_RESULTS)/func.sdc
-	SPARE_MIX=$(CURDIR)/eco/spare_mix.tsv SPARE_PLAN=$(abspath $(SPARE_PLAN)) ECO_INPUT=5_5_start \
+	ECO_INPUT=5_5_start ECO_OUTPUT=5_5_scan_inputs \
+	  $(SPARES_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/scan_inputs.tcl RUN_LOG_NAME_STEM=5_5_scan_inputs > /dev/null
+	test -f $(SPARES_RESULTS)/5_5_scan_inputs.odb
+	grep -h "^Scan inputs:" $(SPARES_BUILD)/orfs/logs/asap7/lar_router/base/5_5_scan_inputs.log
+	SPARE_MIX=$(CURDIR)/eco/spare_mix.tsv SPARE_PLAN=$(abspath $(SPARE_PLAN)) ECO_INPUT=5_5_scan_inputs \
 	  ECO_OUTPUT=5_route $(SPARES_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/spares.tcl RUN_LOG_NAME_STEM=5_5_spares > /dev/null
 	test -f $(SPARES_RESULTS)/5_route.odb
 	grep -h "^Spares:" $(SPARES_BUILD)/orfs/logs/asap7/lar_router/base/5_5_spares.log
