@@ -286,8 +286,9 @@ Release 1.2 (the spare-cell ECO) takes the fixes.
      - README open items; sign-off's IR figure of release 1.2
 
 The spare-cell ECO on release 1.1 was never released. From run 021 the
-current layout is the flow's own, from the repaired RTL, with the spare-cell
-ECO on it, and ``make signoff`` and CI judge only that layout. U1, U2 and U4
+current layout is the flow's own, from the repaired RTL, with the final ECO on
+it (from run 022 a buffer beside each scan input, then the spare cells), and
+``make signoff`` and CI judge only that layout. U1, U2 and U4
 stand as written for it. U3's common file is included by every configuration
 that stays in the tree. U5's manifest comparison of releases 1.0 and 1.1 runs
 at commit cebc5e7, since those releases are rebuilt from their tags. For U6,

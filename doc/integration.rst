@@ -5,9 +5,9 @@ Orvieto-LAR integration notes
 netlist, LEF abstract, Liberty timing views and SPEF at the slow, typical and
 fast corners, the constraints of the func, shift and capture modes, the pin
 order and the Orvieto-LAR hold report (``make views``, ``make hold-doc``).
-The figures below are those of run 021: the flow's final layout of the RTL as
-it stands, with spare cells added by an ECO that keeps every other cell where
-it is. Where release 1.1 (run 017), the last tagged release, differs, its
+The figures below are those of run 022: the flow's final layout of the RTL as
+it stands, with a buffer beside each scan input and spare cells added by an
+ECO that keeps every other cell where it is. Where release 1.1 (run 017), the last tagged release, differs, its
 figure is given in parentheses. The generated clock insertion, scan chain and
 hold tables name the run that made them.
 
@@ -67,7 +67,7 @@ Every tree lies within 60 ps over all its sinks, SRAM clock pins included, at
 both corners (core_clk 45.7 ps at the slow corner; 44.9 ps in release 1.1).
 The SRAM clock pins are aimed 20 ps before the registers' mean at the slow
 corner, as the macros' 55 ps of hold needs. Sign-off's check that each clock's
-port registers lie within 32 ps of their mean passes on run 021 (14.9 ps at
+port registers lie within 32 ps of their mean passes on run 022 (14.9 ps at
 worst; 9.9 ps in release 1.1).
 
 Test clock
@@ -79,7 +79,7 @@ five pins at once, so the block assumes that the five pins switch at the same
 time, within the 8 ps hold uncertainty that the constraints carry. The five
 trees inside the block differ by the spread in the second table above, which
 the hold repair in shift and capture has already covered. The top must add
-nothing to it. Sign-off found +8.9 ps of hold slack at worst on run 021 (+6.9
+nothing to it. Sign-off found +8.9 ps of hold slack at worst on run 022 (+6.9
 ps in release 1.1), so
 any difference between the five pins beyond the uncertainty comes off that
 margin.
@@ -189,8 +189,8 @@ Scan chains
 Full scan has 16 chains, each inside one clock domain and never ending on a
 synchronizer's first stage. ``scan_en`` high shifts every chain from
 ``scan_in[i]`` to ``scan_out[i]``. In functional operation ``scan_en`` must be
-held low, and ``scan_out`` is then undefined. Each scan output has a buffer of
-its own.
+held low, and ``scan_out`` is then undefined. Each scan input drives one
+buffer beside its port, and each scan output has a buffer of its own.
 
 ``scan_en`` changes only between test clock edges, from 30 ps to 1 ns after
 an edge, with the edge counted as for the port budgets, at the mean arrival of
@@ -213,10 +213,10 @@ Power
 The supply pins are the block's VDD and VSS straps on M7, 14 of each, in the
 gaps between the key-distribution blockages. The block takes 162.6 mW from its
 0.7 V supply on the testbench's sustained workload, about 232 mA (sign-off's
-power check on run 021; 160.7 mW in release 1.1).
+power check on run 022; 160.7 mW in release 1.1).
 
 Static IR drop must stay within 3% of the supply on each rail. Sign-off's IR
-check on run 021, static and with ideal supplies at the block's M7 pins,
+check on run 022, static and with ideal supplies at the block's M7 pins,
 measured the block's own drop:
 
 ====  =================  ==========================

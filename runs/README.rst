@@ -59,6 +59,10 @@ Run    Stage reached         WNS (ps)           TNS (ps)     Hold (ps)     Overf
        layout, clean
        checkout, whole
        sign-off
+022    scan input buffers    +3.5               0            +8.9          n/a        0,           85,303 synth  18,064 cells,
+       by ECO, clean                                                                  0 opens                    spares 269 um2
+       checkout, whole
+       sign-off
 =====  ====================  =================  ===========  ============  =========  ===========  ============  =============================
 
 Run 014's whole sign-off passed every check of the design and failed only its record, which that run did not
@@ -124,3 +128,6 @@ the flow's own layout. Its first layout failed sign-off's slew check at a BUFx2 
 the static IR drop (3.46% on VDD) where four SRAM clock buffers stood together; the third, from a clean
 checkout, ended SIGNOFF PASS with IR at 1.39% and 1.37%, and one arc of the views' check 8.02 ps off against
 8 ps.
+Run 022 traced that arc to the scan inputs' port nets, which the flow leaves running to their first cell (up to
+114 um), gave each scan input a buffer beside its port in the final ECO, and ended SIGNOFF PASS from a clean
+checkout with every project report passing.
