@@ -2760,6 +2760,86 @@ module lar_router_tb;
     set_timeout(3, 16);
   endtask
 
+  // A forward times out while dn_tx_ready holds it in the downstream transmit
+  // FIFO, and TIMEOUT is written 0 before it leaves, so its quarantine starts
+  // with 15 ticks. TIMEOUT is then written 2 and the next device answers it
+  // about 8 periods later, while new forwards are taking tags. The first tick
+  // can come within one period of the write, so no forward may get the tag
+  // until 14 periods after it.
+  localparam int QUARANTINE_TICK_PERIOD = 16;
+
+  task automatic quarantine_started_with_timeout_off();
+    lar_request held;
+    int waited;
+    longint write_cycle, written, window_end;
+    string when;
+    set_timeout(3, QUARANTINE_TICK_PERIOD);
+    device_in_order = 0;
+    device_ready_block = 1;
+    wait_core(16);
+
+    host_single_slot = 1;
+    host_burst(1);
+    host_single_slot = 0;
+    held = model.requests[model.requests.size() - 1];
+    waited = 0;
+    while (!held.done) begin
+      wait_core(8);
+      waited += 8;
+      if (waited > 3 * QUARANTINE_TICK_PERIOD + 400) bench_fail($sformatf("no timeout result for request %0d held in the downstream transmit FIFO", held.id));
+    end
+    set_timeout(0, QUARANTINE_TICK_PERIOD);
+
+    dn_watch_id = held.id;
+    dn_watch_shown = -1;
+    host_background_min = 4;
+    host_background_max = 8;
+    host_background = 1;
+    fork host_background_run(); join_none
+    wait_core($urandom_range(40, 20));
+    device_ready_block = 0;
+
+    waited = 0;
+    while (dn_watch_shown < 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 400) bench_fail($sformatf("request %0d never reached dn_tx after dn_tx_ready went high", held.id));
+    end
+
+    // The answer is held back until its time is known after the write below.
+    answer_at(held.id, dn_watch_shown + 100000);
+    write_cycle = dn_watch_shown + $urandom_range(60, 30);
+    while (core_cycle < write_cycle) @(posedge core_clk);
+
+    set_timeout(2, QUARANTINE_TICK_PERIOD);
+    written = core_cycle;
+    answer_at(held.id, written + 8 * QUARANTINE_TICK_PERIOD);
+    $display("TIMEOUT 2 written %0d core cycles after request %0d was shown on dn_tx with TIMEOUT 0", written - dn_watch_shown, held.id);
+
+    // tag reuse watch
+    window_end = written + 14 * QUARANTINE_TICK_PERIOD;
+    while (core_cycle < window_end + 100 || held.response_cycle.size() == 0) begin
+      @(posedge core_clk);
+      if (core_cycle > window_end + 1000) bench_fail($sformatf("bench: the next device never answered request %0d", held.id));
+      for (int id = held.id + 1; id < model.requests.size(); id++) begin
+        if (model.requests[id].seen_forward && model.requests[id].forward_cycle < window_end && model.requests[id].router_tag == held.router_tag) begin
+          if (model.requests[id].forward_cycle < written) when = $sformatf("%0d core cycles before", written - model.requests[id].forward_cycle);
+          else when = $sformatf("%0d core cycles after", model.requests[id].forward_cycle - written);
+          bench_fail($sformatf("tag %0d of timed-out request %0d went to request %0d %s TIMEOUT 2 was written, though its quarantine started while TIMEOUT was 0 (15 ticks of %0d expected)",
+                               held.router_tag, held.id, id, when, QUARANTINE_TICK_PERIOD));
+        end
+      end
+    end
+    $display("answer to request %0d delivered %0d core cycles after TIMEOUT 2 was written", held.id, held.response_cycle[0] - written);
+    host_background = 0;
+
+    settle("answer to a forward whose quarantine started with TIMEOUT 0", 20000);
+    dn_watch_id = -1;
+    host_background_min = 1;
+    host_background_max = 8;
+    set_timeout(3, 16);
+  endtask
+
   // PERF_SNAPSHOT, then reads of both snapshots in the next two address
   // phases, at rest. The master process is idle here, and the three transfers
   // are driven back to back from this task. They are driven and sampled at the
@@ -2819,6 +2899,7 @@ module lar_router_tb;
     quarantine_with_timeout_off();
     expiry_with_timeout_off();
     age_started_with_timeout_off();
+    quarantine_started_with_timeout_off();
     snapshot_straight_after_write();
     check_counters();
     pass();
