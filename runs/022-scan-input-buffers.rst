@@ -89,6 +89,24 @@ report counts 11 fewer scan hold buffers as needed at the fast corner (3,647
 against 3,658); none was removed. The known-miss table of CI lists no miss
 any more.
 
+CI and the testbench
+--------------------
+
+``bash .ci/run`` on a clean clone of commit 6946599 (this run's documents),
+with an empty HOME, passed all 24 steps in 27 minutes, the views' check with
+an empty known-miss table among them. A check of the ``registers`` run was
+then added (commit 7c7c801): a quarantine that starts while TIMEOUT is 0 must
+last 15 ticks. It fails on the tag pool from before the timeout repairs::
+
+   BENCH FAIL tag 0 of timed-out request 6 went to request 27 23 core cycles before TIMEOUT 2 was written, though its quarantine started while TIMEOUT was 0 (15 ticks of 16 expected)
+
+and passes on the current RTL. A CI trial of 7c7c801 with an empty HOME
+passed all 24 steps in 25 minutes, with the bench (18 of 18 items), coverage
+(99.8% and 99.4%) and mutants (29 of 30, 17 of 20 by the design's own bench)
+as before. The layout does not depend on the testbench, and CI ran sign-off's
+bench, coverage and mutant checks with the new check, so the whole sign-off
+was not run again for it.
+
 Not run
 -------
 
