@@ -7,6 +7,7 @@ module engine_if
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic [1:0]           port_reset,    // se_req_valid, se_rsp_ready
   input  logic                 scan_en,
   input  logic                 drain_active,
 
@@ -103,9 +104,11 @@ module engine_if
   logic [ENTRY_BITS-1:0]       request_entry;
   logic                        taken;
 
+  // The port is low from the edge at which the core enters reset, a cycle before the reset clears the flags.
+  // The flags themselves follow the ungated handshake, since the reset overrides them at the next edge.
   assign front = shown[0];
-  assign se_req_valid = held_valid[front];
-  assign taken = se_req_valid & se_req_ready;
+  assign se_req_valid = held_valid[front] & ~port_reset[0];
+  assign taken = held_valid[front] & se_req_ready;
 
   assign queue_pop = ~(held_valid[0] & held_valid[1]) & (queue_count != '0);
   assign queue_free = (QUEUE_BITS+1)'(QUEUE_DEPTH) - queue_count;
@@ -159,6 +162,7 @@ module engine_if
   assign se_req_data = {{(WORD_BITS-SLOT_BITS){1'b0}}, request_entry[SLOT_BITS-1:0]};
 
   // ENGINE RESULT REGISTERS
+  logic                 result_ready;
   logic                 result_valid;
   logic                 result_clk;
   logic [15:0]          result_seq;
@@ -167,19 +171,22 @@ module engine_if
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      se_rsp_ready <= 1'b0;
+      result_ready <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      se_rsp_ready <= 1'b1;
-      result_valid <= se_rsp_valid & se_rsp_ready;
+      result_ready <= 1'b1;
+      result_valid <= se_rsp_valid & result_ready;
     end
   end
+
+  // As se_req_valid, the port is low from the edge at which the core enters reset.
+  assign se_rsp_ready = result_ready & ~port_reset[1];
 
   // The result registers load whenever the port is ready, valid or not, because se_rsp_valid arrives too
   // late for a gate's enable. result_valid marks the cycles whose contents count.
   clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (se_rsp_ready),
+    .enable      (result_ready),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );

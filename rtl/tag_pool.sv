@@ -501,10 +501,29 @@ module tag_pool
   // again from leaving the FIFO. age_zero follows ticks_left, so that no compare sits in front
   // of the searches and the lookup. A count that starts while TIMEOUT is 0 starts from 15, so
   // that neither a request nor a quarantine ends for the lack of a timeout.
+  //
+  // The barrier sees a request leave only after its timeout, so the quarantine takes the
+  // highest TIMEOUT since the tag table write. TIMEOUT as it stood when the request left is
+  // then never cut short by a lower value written later. The barrier passes at least three
+  // cycles after the departure, so the highest value up to the cycle before is enough.
   for (genvar tag = 0; tag < TAGS; tag++) begin : gen_age
+    logic [3:0] timeout_high;
+    logic       timeout_raised;
+
+    assign timeout_raised = timeout_ticks > timeout_high;
+
     always_ff @(posedge clk) begin
-      if (await_set[tag] | left_set[tag]) begin
+      if (await_set[tag] | timeout_raised) begin
+        timeout_high <= timeout_ticks;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (await_set[tag]) begin
         ticks_left[tag] <= timeout_ticks;
+        age_zero[tag] <= 1'b0;
+      end else if (left_set[tag]) begin
+        ticks_left[tag] <= timeout_high;
         age_zero[tag] <= 1'b0;
       end else if (tick & ~age_zero[tag]) begin
         ticks_left[tag] <= ticks_left[tag] - 4'd1;

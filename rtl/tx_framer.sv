@@ -5,6 +5,7 @@ module tx_framer
 (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 port_reset,
   input  logic                 scan_en,
 
   // CROSSING FIFO READ SIDE
@@ -50,9 +51,10 @@ module tx_framer
   logic       send_end;
   logic       abort;
   logic       cut;                      // FIFO flushed during this burst
+  logic       valid_held;
 
-  assign advance = ~tx_valid | tx_ready;
-  assign can_start = tx_valid & read_ready & (read_count != 8'd0) & ~pause;
+  assign advance = ~valid_held | tx_ready;
+  assign can_start = valid_held & read_ready & (read_count != 8'd0) & ~pause;
   assign burst_words = (read_count >= 8'(BURST_MAX)) ? 4'(BURST_MAX) : read_count[3:0];
 
   // NEXT WORD
@@ -206,14 +208,17 @@ module tx_framer
     tx_data <= send_data ? read_data : control_word;
   end
 
-  // Valid rises once the FIFO handshake is complete and stays up until the next reset.
+  // Valid rises once the FIFO handshake is complete and stays up until the next reset. The port is low from
+  // the edge at which the domain enters reset, a cycle before the reset clears the register.
   always_ff @(posedge clk) begin
     if (reset) begin
-      tx_valid <= 1'b0;
+      valid_held <= 1'b0;
     end else begin
-      tx_valid <= tx_valid | read_ready;
+      valid_held <= valid_held | read_ready;
     end
   end
+
+  assign tx_valid = valid_held & ~port_reset;
 
   // EVENTS
   always_ff @(posedge clk) begin
@@ -221,8 +226,8 @@ module tx_framer
       count_burst <= 1'b0;
       count_word <= 1'b0;
     end else begin
-      count_burst <= tx_valid & tx_ready & tx_ctrl & (tx_data[CTRL_TYPE_LSB +: 2] == CTRL_START);
-      count_word <= tx_valid & tx_ready & ~tx_ctrl;
+      count_burst <= valid_held & tx_ready & tx_ctrl & (tx_data[CTRL_TYPE_LSB +: 2] == CTRL_START);
+      count_word <= valid_held & tx_ready & ~tx_ctrl;
     end
   end
 
