@@ -264,7 +264,10 @@ Link flow control
   FIFO within (TIMEOUT - 1) x TICK_PERIOD core cycles of its request leaving
   the downstream transmit FIFO (interface specification, Tags and timeout).
   The link, that framer and FIFO, and any stop of rx_dn_clk while a response
-  is on its way in all count toward that time. A later response can be taken
+  is on its way in all count toward that time. With both clocks running, the
+  framer and FIFO take at most 10 rx_dn_clk cycles and 7 core_clk cycles
+  (11 ns) from the response's end word at the rx_dn pins, so the end word
+  must be at the pins by that much earlier. A later response can be taken
   as the answer to the tag's next owner.
 - The next device must answer each request at most once. A late duplicate that
   arrives after its tag has been reused would be taken as the answer to the

@@ -221,14 +221,17 @@ which it is classified. The tag is released in one of two ways:
   with that tag is dropped as unknown. The tag is released only when all of
   these hold: the merge has passed the timeout result to the host transmit
   FIFO, the request has left the downstream transmit FIFO, and TIMEOUT more
-  ticks have passed since it left (the quarantine). A late response to the
+  ticks, with TIMEOUT as it stood then, have passed since it left (the
+  quarantine). A late response to the
   old request can therefore never be taken as the answer to the tag's next
   owner, as long as every response has passed the downstream receive framer
   and FIFO within TIMEOUT - 1 tick periods of its request leaving the
   downstream transmit FIFO. The link, the framer, the FIFO and any stop of
   rx_dn_clk while a response is on its way in all count toward that time.
-  The first tick after the request leaves can come in the next cycle, hence
-  the one tick of margin.
+  While both clocks run, a response has passed the framer and FIFO at most
+  10 rx_dn_clk cycles and 7 core_clk cycles (11 ns) after its end word is
+  sampled at the rx_dn pins. The first tick after the request leaves can
+  come in the next cycle, hence the one tick of margin.
 
 The next device must answer each request at most once. A second response with
 the same tag is dropped and counted while the tag still awaits its merge
@@ -247,11 +250,13 @@ counts toward the time allowed for the response.
 TIMEOUT = 0 or TICK_PERIOD = 0 turns the timeout off, which stops the ticks
 and nothing else. A tag whose age has already reached TIMEOUT still gets its
 timeout result. A quarantine ends only after its ticks, so it holds while the
-timeout is off, and no write of TICK_PERIOD or TIMEOUT ends it. An age or
-quarantine count takes TIMEOUT when it starts and keeps that value, and a
-count that starts while TIMEOUT is 0 runs for 15 ticks. A new TICK_PERIOD
-takes effect from the next tick, or at once while the timeout is off, which
-makes the first period after the timeout is turned on a whole TICK_PERIOD.
+timeout is off, and no write of TICK_PERIOD or TIMEOUT ends it. An age count
+takes TIMEOUT when it starts and keeps that value. A quarantine count takes
+the highest value that TIMEOUT has had since the request was classified,
+which is never less than its value when the request left. TIMEOUT 0 counts
+as 15 in both. A new TICK_PERIOD takes effect from the next tick, or at once
+while the timeout is off, which makes the first period after the timeout is
+turned on a whole TICK_PERIOD.
 
 Result order
 ------------
@@ -411,18 +416,16 @@ flip-flops of its own clock, so a domain is in reset from the second rising
 edge at which the pin is sampled low, and leaves it at the second rising edge
 at which it is sampled high. Below, "edge N after the reset" counts the rising
 edges of the domain's clock from the first one that samples the pin high
-(edge 1). No port accepts a transfer while the logic behind it is in reset,
-except the engine ports at the first edge of a core reset (see the core row).
+(edge 1). No port accepts a transfer while the logic behind it is in reset.
 
 =========  ==========================================  ==========================================
 Reset      What it clears                              Ports
 =========  ==========================================  ==========================================
 core       window, tags, queues, range valid bits,     ``se_req_valid`` and ``se_rsp_ready`` low
-           core counters; flushes all four crossing    from the edge after the domain enters
-           FIFOs. Requests in flight get no result.    reset. A transfer at that edge completes,
-           Bursts on ``up_tx`` and ``dn_tx`` that are  and its request or result is lost.
-           cut short end with an inverted CRC.         ``se_rsp_ready`` rises at edge 3, so the
-                                                       first transfer on ``se_rsp_*`` is at edge 4.
+           core counters; flushes all four crossing    from the edge at which the domain enters
+           FIFOs. Requests in flight get no result.    reset, so no transfer completes after it.
+           Bursts on ``up_tx`` and ``dn_tx`` that are  ``se_rsp_ready`` rises at edge 3, so the
+           cut short end with an inverted CRC.         first transfer on ``se_rsp_*`` is at edge 4.
                                                        For DRAIN cycles after edge 3 no request is
                                                        taken, and every response and engine result
                                                        is dropped and counted.
@@ -432,11 +435,11 @@ rx_up      upstream receive framer, counters and the   Words are ignored. From e
            Requests not yet taken get no result.
 rx_dn      downstream receive framer and counters;     As rx_up. Lost responses end as timeouts.
            flushes the downstream receive FIFO.
-tx         both transmit framers and their counters;   ``up_tx_valid`` and ``dn_tx_valid`` low until
-           flushes both transmit                       the FIFOs are flushed, then idle words.
-           FIFOs. Results in the host transmit FIFO    A burst in progress is cut off without its
-           are lost; forwarded requests in the         end word.
-           downstream transmit FIFO end as timeouts.
+tx         both transmit framers and their counters;   ``up_tx_valid`` and ``dn_tx_valid`` low from
+           flushes both transmit                       the edge at which the domain enters reset
+           FIFOs. Results in the host transmit FIFO    until the FIFOs are flushed, then idle
+           are lost; forwarded requests in the         words. A burst in progress is cut off
+           downstream transmit FIFO end as timeouts.   without its end word.
 hclk       AHB state, all registers of the table       Transfers are ignored. A transfer whose
            above, snapshots in progress.               address phase is at edge 3 or later is
                                                        taken.

@@ -225,7 +225,10 @@ Tags age on a tick of TICK_PERIOD core cycles and time out after TIMEOUT
 ticks. The reset values, 256 and 15, give 3,840 cycles (2.46 us). A timed-out
 tag is kept out of the pool until the merge has read its timeout result, its
 request has left the downstream transmit FIFO, and another TIMEOUT ticks have
-passed since it left (the second review's cases 1 and 2). A response must
+passed since it left (the second review's cases 1 and 2). The pool sees a
+request leave only after its timeout, so each tag keeps the highest TIMEOUT
+since its tag table write (four registers a tag) and the quarantine counts
+that, never less than TIMEOUT as it stood at the departure. A response must
 have passed the downstream receive framer and FIFO within TIMEOUT - 1 tick
 periods of its request leaving the downstream transmit FIFO, so a stop of
 rx_dn_clk while it is on its way in counts too, and the next device must
@@ -249,6 +252,13 @@ have no asynchronous reset, so every register resets synchronously or not at
 all. A reset of one domain alone clears that domain and flushes both sides of
 every crossing FIFO that it touches. The interface specification gives what
 each reset loses and when each port takes transfers again.
+
+``se_req_valid``, ``se_rsp_ready``, ``up_tx_valid`` and ``dn_tx_valid`` come
+from registers that the reset clears one edge after the domain enters it, so
+each port is gated by a copy of its synchronizer's second stage. The copy is
+its own register, placed by the port, because the domain's reset net is too
+slow for the port budgets. The four ports are low from the edge at which the
+domain enters reset.
 
 Scan and test
 -------------
