@@ -1173,6 +1173,7 @@ module lar_router_tb;
   int engine_duplicate_pct = 0;
   bit engine_edge3_inject = 0;
   bit engine_edge3_done = 0;
+  bit engine_offer_in_reset = 0;  // keep offering a result at the edge after the core enters reset
   bit rsp_active = 0;
   longint se_req_count = 0;
   longint se_rsp_count = 0;
@@ -1286,6 +1287,20 @@ module lar_router_tb;
       end
     end
 
+    // The engine does not see the core reset, so it goes on offering results
+    // at the edge after the reset takes effect.
+    if (edge_low_effective && engine_offer_in_reset) begin
+      if (se_rsp_valid === 1'b1 && se_rsp_ready === 1'b0) begin
+        se_rsp_valid <= 1;
+      end else if (engine_pending.size() > 0) begin
+        se_rsp_seq <= engine_pending[0].seq;
+        se_rsp_data <= engine_pending[0].data;
+        se_rsp_valid <= 1;
+        void'(engine_pending.pop_front());
+      end
+      engine_offer_in_reset = 0;
+    end
+
     if (engine_ready_block) se_req_ready <= 0;
     else se_req_ready <= $urandom_range(99) >= engine_ready_low_pct;
   end
@@ -1300,6 +1315,50 @@ module lar_router_tb;
     item.data[31:0] = $urandom();
     engine_inject.push_back(item);
   endfunction
+
+  // PORTS AT THE EDGE AFTER A RESET TAKES EFFECT
+  // Edge E is the second edge to sample the pin low. From E + 1 on, no port
+  // of the domain may complete a transfer, so its valid or ready must be low.
+  bit     reset_ports_checked = 0;
+  bit     core_reset_offer_seen = 0;   // a request waiting at E and a result offered at E + 1
+  bit     tx_reset_sending_seen = 0;   // both transmit ports sending at E
+  bit     core_request_waiting = 0;
+
+  function automatic string reset_edge_name(string clock, string pin, int low_edges);
+    return $sformatf("%s edge E+%0d (sample %0d of %s low)", clock, low_edges - 1, low_edges + 1, pin);
+  endfunction
+
+  always @(posedge core_clk) begin
+    string problems;
+    if (reset_ports_checked && !core_rst_n && core_low_edges == 1) core_request_waiting = se_req_valid === 1'b1;
+    if (reset_ports_checked && !core_rst_n && core_low_edges == 2 && core_request_waiting && se_rsp_valid === 1'b1) core_reset_offer_seen = 1;
+    if (reset_ports_checked && !core_rst_n && core_low_edges >= 2) begin
+      problems = "";
+      if (se_rsp_ready !== 1'b0)
+        problems = {problems, $sformatf("; se_rsp_ready is %b%s", se_rsp_ready,
+                                        se_rsp_valid === 1'b1 ? $sformatf(" with se_rsp_valid high, so the engine result for sequence %0d is taken and lost", se_rsp_seq) : "")};
+      if (se_req_valid !== 1'b0)
+        problems = {problems, $sformatf("; se_req_valid is %b%s", se_req_valid,
+                                        se_req_ready === 1'b1 ? $sformatf(" with se_req_ready high, so the request with sequence %0d goes to the engine and is lost", se_req_seq) : "")};
+      if (problems != "") bench_fail($sformatf("core reset, %s: %s", reset_edge_name("core_clk", "core_rst_n", core_low_edges), problems.substr(2, problems.len() - 1)));
+    end
+  end
+
+  always @(posedge tx_clk) begin
+    string problems, up_kind, dn_kind;
+    if (reset_ports_checked && !tx_rst_n && tx_low_edges == 1
+        && up_tx_valid === 1'b1 && up_tx_ready === 1'b1 && dn_tx_valid === 1'b1 && dn_tx_ready === 1'b1) tx_reset_sending_seen = 1;
+    if (reset_ports_checked && !tx_rst_n && tx_low_edges >= 2) begin
+      problems = "";
+      up_kind = up_tx_ctrl ? "control" : "data";
+      dn_kind = dn_tx_ctrl ? "control" : "data";
+      if (up_tx_valid !== 1'b0)
+        problems = {problems, $sformatf("; up_tx_valid is %b%s", up_tx_valid, up_tx_ready === 1'b1 ? $sformatf(" with up_tx_ready high, so the host takes a %s word", up_kind) : "")};
+      if (dn_tx_valid !== 1'b0)
+        problems = {problems, $sformatf("; dn_tx_valid is %b%s", dn_tx_valid, dn_tx_ready === 1'b1 ? $sformatf(" with dn_tx_ready high, so the next device takes a %s word", dn_kind) : "")};
+      if (problems != "") bench_fail($sformatf("tx reset, %s: %s", reset_edge_name("tx_clk", "tx_rst_n", tx_low_edges), problems.substr(2, problems.len() - 1)));
+    end
+  end
 
   // STATUS AND SETTINGS
   task automatic wait_core(int cycles);
@@ -1603,6 +1662,7 @@ module lar_router_tb;
   task automatic run_core_reset();
     bit [31:0] status, value;
     start_run(600);
+    reset_ports_checked = 1;
     program_standard_table();
     engine_delay_min = 50;
     engine_delay_max = 200;
@@ -1624,14 +1684,20 @@ module lar_router_tb;
     if (value == 0) bench_fail("bench: MERGE_RESULTS_SNAP is zero before the core reset");
 
     // quiet host for a few cycles, then reset with answers outstanding
+    // The engine holds se_req_ready low meanwhile, so that requests wait at
+    // se_req when the reset takes effect.
+    engine_ready_block = 1;
+    wait_core(30);
     host_background = 0;
     host_pause = 1;
     wait_core(20);
     if (engine_pending.size() == 0 || device_pending.size() == 0) bench_fail("bench: no engine or device answers outstanding at the core reset");
     device_may_lose = 1;
     engine_edge3_inject = 1;
+    engine_offer_in_reset = 1;
     @(posedge core_clk);
     core_rst_n <= 0;
+    engine_ready_block = 0;
     wait_core(4);
     reg_read(REG_STATUS, status);
     if (!status[0]) bench_fail($sformatf("STATUS %08h does not show the core in reset", status));
@@ -1666,6 +1732,7 @@ module lar_router_tb;
     host_background = 0;
     settle("after the core reset", 20000);
     check_counters();
+    if (!core_reset_offer_seen) bench_fail("bench: no core reset with a request waiting on se_req and a result offered on se_rsp as it took effect");
     pass();
   endtask
 
@@ -1763,6 +1830,7 @@ module lar_router_tb;
     int timeouts_before;
     int accepted_before;
     start_run();
+    reset_ports_checked = 1;
     set_timeout(5, 40);
     program_standard_table();
     host_tag_from_id = 1;
@@ -1876,6 +1944,7 @@ module lar_router_tb;
     host_background = 0;
     settle("after the rx_dn clock stop", 20000);
     check_counters();
+    if (!tx_reset_sending_seen) bench_fail("bench: no tx reset with both transmit ports sending as it took effect");
     pass();
   endtask
 
@@ -2890,6 +2959,185 @@ module lar_router_tb;
     counter_expect("MERGE_OPEN_CYCLES", open, open);
   endtask
 
+  // TIMEOUT lowered after the requests have left. With TIMEOUT 8 and
+  // TICK_PERIOD 128, 16 forwards and, two periods later, 240 more wait in the
+  // downstream transmit FIFO and take every tag. They leave in one run five
+  // periods after the first came in, and TIMEOUT is written 2 right after the
+  // last has left. The first 16 time out alone at their eighth tick, and their
+  // quarantines keep the 8 ticks that TIMEOUT gave when they left. No tag of
+  // the 256 may go to one of the waiting forwards within 7 periods of its
+  // request leaving, and the answers to the first 16, sampled just inside those
+  // 7 periods, must be dropped and counted.
+  localparam int LOWERED_TICK_PERIOD = 128;
+  localparam int LOWERED_TIMEOUT = 8;
+  localparam int LOWERED_FORWARDS = 256;
+  localparam int LOWERED_ANSWERED = 16;
+  localparam int LOWERED_MARGIN = 35;   // answers driven this far inside the 7 periods
+
+  int       lowered_first = -1;
+  longint   lowered_shown [int];         // first core cycle of each forward's word on dn_tx
+  int       lowered_holder [int];        // tag -> forward of the first 256 that held it
+  longint   lowered_write = -1;
+
+  // A forward leaves one tx cycle before its own word is first shown, so its
+  // departure is taken as 2 core cycles before that, on the early side.
+  function automatic longint lowered_left(int id);
+    return lowered_shown[id] - 2;
+  endfunction
+
+  always @(posedge tx_clk) begin
+    slot_t slot;
+    int id, holder;
+    longint since;
+    if (lowered_first >= 0 && tx_running && dn_tx_valid === 1'b1 && dn_tx_ctrl === 1'b0) begin
+      for (int s = 0; s < 2; s++) begin
+        slot = dn_tx_data[s * 128 +: 128];
+        id = slot_id(slot);
+        if (slot[127:120] == OPCODE_IDLE || id < lowered_first || lowered_shown.exists(id)) continue;
+        lowered_shown[id] = core_cycle;
+        if (id < lowered_first + LOWERED_FORWARDS) begin
+          lowered_holder[slot[119:112]] = id;
+        end else if (lowered_holder.exists(slot[119:112])) begin
+          holder = lowered_holder[slot[119:112]];
+          since = core_cycle - lowered_left(holder);
+          if (since < (LOWERED_TIMEOUT - 1) * LOWERED_TICK_PERIOD)
+            bench_fail($sformatf("tag %0d of timed-out request %0d went to request %0d %0d core cycles after request %0d left dn_tx, inside its quarantine of %0d ticks of %0d (TIMEOUT was %0d when it left and was written 2 %0d core cycles later), so a late answer to request %0d would be taken as the answer to request %0d",
+                                 slot[119:112], holder, id, since, holder, LOWERED_TIMEOUT, LOWERED_TICK_PERIOD, LOWERED_TIMEOUT,
+                                 lowered_write - lowered_left(holder), holder, id));
+        end
+      end
+    end
+  end
+
+  task automatic lower_timeout_after_leaving();
+    int waited, found, old_answers;
+    longint second_write, came_in, offset, offset_min, offset_max;
+    longint end_at [LOWERED_ANSWERED / BURST_MAX];
+    longint bursts_before;
+    device_item_t answers [int];
+    bit [31:0] unknown_before, unknown_after;
+    longint unknown_expected;
+
+    set_timeout(LOWERED_TIMEOUT, LOWERED_TICK_PERIOD);
+    device_ready_block = 1;
+    device_hold_all = 1;
+    set_tick_period(0);
+    set_tick_period(LOWERED_TICK_PERIOD);
+    second_write = core_cycle;
+    reg_read(counter_address("UNKNOWN_RESPONSES"), unknown_before);
+
+    // 16 forwards, then 240 that reach TIMEOUT a few ticks later, then 128 that wait for tags
+    lowered_first = model.requests.size();
+    bursts_before = host_bursts_sent;
+    host_burst(BURST_MAX);
+    while (host_bursts_sent == bursts_before) @(posedge core_clk);
+    came_in = core_cycle;
+    while (core_cycle < second_write + 2 * LOWERED_TICK_PERIOD + 32) @(posedge core_clk);
+    for (int i = 0; i < (LOWERED_FORWARDS - LOWERED_ANSWERED + 128) / 16; i++) host_burst(BURST_MAX);
+    while (core_cycle < came_in + 5 * LOWERED_TICK_PERIOD) @(posedge core_clk);
+    device_ready_block = 0;
+
+    waited = 0;
+    while (!lowered_shown.exists(lowered_first + LOWERED_FORWARDS - 1)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 1000) bench_fail($sformatf("bench: %0d of %0d forwards reached dn_tx after dn_tx_ready went high", lowered_shown.size(), LOWERED_FORWARDS));
+    end
+    reg_write(REG_TIMEOUT, 2);
+    timeout_ticks = 2;
+    model.timeout_settings(2, LOWERED_TICK_PERIOD, core_cycle);
+    lowered_write = core_cycle;
+    for (int id = lowered_first; id < lowered_first + LOWERED_FORWARDS; id++) begin
+      if (!lowered_shown.exists(id)) bench_fail($sformatf("bench: forward %0d of the first %0d never shown on dn_tx", id, LOWERED_FORWARDS));
+    end
+    if (lowered_shown.size() > LOWERED_FORWARDS) bench_fail($sformatf("%0d more forwards sent while the first %0d held every tag", lowered_shown.size() - LOWERED_FORWARDS, LOWERED_FORWARDS));
+    if (lowered_write > second_write + LOWERED_TIMEOUT * LOWERED_TICK_PERIOD - 32)
+      bench_fail($sformatf("bench: TIMEOUT 2 written %0d core cycles after TICK_PERIOD, when the first forwards may have timed out", lowered_write - second_write));
+    $display("%0d forwards left dn_tx %0d to %0d core cycles after the first came in, TIMEOUT 2 written %0d core cycles after the last left",
+             LOWERED_FORWARDS, lowered_left(lowered_first) - came_in, lowered_left(lowered_first + LOWERED_FORWARDS - 1) - came_in,
+             lowered_write - lowered_left(lowered_first + LOWERED_FORWARDS - 1));
+
+    // Answers to the first 16 are kept for later, the others never come. The
+    // next device answers nothing else until these are out, so that a tag given
+    // out too early still awaits its new owner's answer.
+    waited = 0;
+    found = 0;
+    while (found < LOWERED_FORWARDS) begin
+      for (int i = device_pending.size() - 1; i >= 0; i--) begin
+        if (device_pending[i].id >= lowered_first && device_pending[i].id < lowered_first + LOWERED_FORWARDS) begin
+          if (device_pending[i].id < lowered_first + LOWERED_ANSWERED) answers[device_pending[i].id] = device_pending[i];
+          device_pending.delete(i);
+          found++;
+        end
+      end
+      @(posedge core_clk);
+      waited++;
+      if (waited > 400) bench_fail($sformatf("bench: %0d of %0d forwards reached the next device", found, LOWERED_FORWARDS));
+    end
+
+    // Each burst of 8 answers takes 10 rx_dn cycles, so the bursts are placed
+    // back from the last one.
+    for (int b = LOWERED_ANSWERED / BURST_MAX - 1; b >= 0; b--) begin
+      end_at[b] = lowered_left(lowered_first + b * BURST_MAX) + (LOWERED_TIMEOUT - 1) * LOWERED_TICK_PERIOD - LOWERED_MARGIN;
+      if (b < LOWERED_ANSWERED / BURST_MAX - 1 && end_at[b + 1] - 11 < end_at[b]) end_at[b] = end_at[b + 1] - 11;
+    end
+    while (core_cycle < end_at[0] - 24) @(posedge core_clk);
+    device_pause = 1;
+    for (int b = 0; b < LOWERED_ANSWERED / BURST_MAX; b++) begin
+      word_t data[$];
+      int ids[$];
+      link_word_t w;
+      while (core_cycle < end_at[b] - 11) @(posedge core_clk);
+      if (device_q.size() != 0) bench_fail("bench: the next device is still sending when the answers to the timed-out forwards are due");
+      for (int id = lowered_first + b * BURST_MAX; id < lowered_first + (b + 1) * BURST_MAX; id++) begin
+        if (!model.requests[id].timed_out) bench_fail($sformatf("bench: answer to request %0d due before its timeout result reached the host", id));
+        data.push_back(answers[id].data);
+        ids.push_back(id);
+      end
+      device_q.push_back(link_word(1, control_word(CTRL_START, 0, 0)));
+      foreach (data[i]) device_q.push_back(link_word(0, data[i]));
+      w = link_word(1, control_word(CTRL_END, 0, crc24(data)));
+      w.responses = device_burst_data.size() + 1;
+      device_burst_data.push_back(data);
+      device_burst_ids.push_back(ids);
+      device_q.push_back(w);
+    end
+    while (device_q.size() != 0) @(posedge core_clk);
+    device_pause = 0;
+    device_hold_all = 0;
+
+    // The end word is sampled at the rx_dn edge after the one that drives it.
+    offset_min = 1000000;
+    offset_max = 0;
+    for (int id = lowered_first; id < lowered_first + LOWERED_ANSWERED; id++) begin
+      offset = model.requests[id].response_cycle[0] + 2 - lowered_left(id);
+      if (offset < offset_min) offset_min = offset;
+      if (offset > offset_max) offset_max = offset;
+    end
+    $display("answers to %0d timed-out forwards sampled %0d to %0d core cycles after they left dn_tx", LOWERED_ANSWERED, offset_min, offset_max);
+    if (offset_max > (LOWERED_TIMEOUT - 1) * LOWERED_TICK_PERIOD - 20)
+      bench_fail($sformatf("bench: an answer sampled %0d core cycles after its forward left, not inside the 7 periods", offset_max));
+
+    settle("answers to forwards that left before TIMEOUT was lowered", 20000);
+    reg_read(counter_address("UNKNOWN_RESPONSES"), unknown_after);
+    unknown_expected = 0;
+    old_answers = 0;
+    for (int id = lowered_first; id < model.requests.size(); id++) begin
+      if (id < lowered_first + LOWERED_FORWARDS && !model.requests[id].timed_out)
+        bench_fail($sformatf("request %0d ended without a timeout result, though it was never answered in time", id));
+      unknown_expected += model.requests[id].response_cycle.size();
+      if (model.requests[id].done && !model.requests[id].timed_out && model.requests[id].seen_forward) unknown_expected--;
+      if (id < lowered_first + LOWERED_FORWARDS) old_answers += model.requests[id].response_cycle.size();
+    end
+    if (unknown_after - unknown_before != unknown_expected)
+      bench_fail($sformatf("UNKNOWN_RESPONSES moved by %0d, expected %0d: %0d answers to timed-out forwards whose tags were in quarantine and %0d to the forwards that took the tags next",
+                           unknown_after - unknown_before, unknown_expected, old_answers, unknown_expected - old_answers));
+    lowered_first = -1;
+    lowered_shown.delete();
+    lowered_holder.delete();
+    set_timeout(3, 16);
+  endtask
+
   task automatic run_registers();
     start_run(100);
     range_load_after_core_reset();
@@ -2901,6 +3149,7 @@ module lar_router_tb;
     age_started_with_timeout_off();
     quarantine_started_with_timeout_off();
     snapshot_straight_after_write();
+    lower_timeout_after_leaving();
     check_counters();
     pass();
   endtask
