@@ -255,10 +255,8 @@ each reset loses and when each port takes transfers again.
 
 ``se_req_valid``, ``se_rsp_ready``, ``up_tx_valid`` and ``dn_tx_valid`` come
 from registers that the reset clears one edge after the domain enters it, so
-each port is gated by a copy of its synchronizer's second stage. The copy is
-its own register, placed by the port, because the domain's reset net is too
-slow for the port budgets. The four ports are low from the edge at which the
-domain enters reset.
+each port is also gated by the domain's synchronized reset. The four ports
+are low from the edge at which the domain enters reset.
 
 Scan and test
 -------------

@@ -7,7 +7,6 @@ module engine_if
 ) (
   input  logic                 clk,
   input  logic                 reset,
-  input  logic [1:0]           port_reset,    // se_req_valid, se_rsp_ready
   input  logic                 scan_en,
   input  logic                 drain_active,
 
@@ -107,7 +106,7 @@ module engine_if
   // The port is low from the edge at which the core enters reset, a cycle before the reset clears the flags.
   // The flags themselves follow the ungated handshake, since the reset overrides them at the next edge.
   assign front = shown[0];
-  assign se_req_valid = held_valid[front] & ~port_reset[0];
+  assign se_req_valid = held_valid[front] & ~reset;
   assign taken = held_valid[front] & se_req_ready;
 
   assign queue_pop = ~(held_valid[0] & held_valid[1]) & (queue_count != '0);
@@ -180,7 +179,7 @@ module engine_if
   end
 
   // As se_req_valid, the port is low from the edge at which the core enters reset.
-  assign se_rsp_ready = result_ready & ~port_reset[1];
+  assign se_rsp_ready = result_ready & ~reset;
 
   // The result registers load whenever the port is ready, valid or not, because se_rsp_valid arrives too
   // late for a gate's enable. result_valid marks the cycles whose contents count.

@@ -7,7 +7,6 @@ module lar_core
 ) (
   input  logic                 clk,
   input  logic                 reset,
-  input  logic [1:0]           engine_port_reset,    // se_req_valid, se_rsp_ready
   input  logic                 scan_en,
 
   // UPSTREAM RECEIVE FIFO
@@ -328,7 +327,6 @@ module lar_core
   engine_if #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_engine_if (
     .clk                  (clk),
     .reset                (reset),
-    .port_reset           (engine_port_reset),
     .scan_en              (scan_en),
     .drain_active         (drain_engine),
     .push_local           (alloc_local),

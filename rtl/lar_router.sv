@@ -72,42 +72,35 @@ module lar_router #(
   logic rx_up_reset;
   logic rx_dn_reset;
   logic tx_reset;
-  logic [1:0] engine_port_reset;
-  logic [1:0] tx_port_reset;
 
-  reset_sync #(.PORT_COPIES(2)) u_core_reset_sync (
+  reset_sync u_core_reset_sync (
     .clk         (core_clk),
     .reset_pin_n (core_rst_n),
-    .reset       (core_reset),
-    .port_reset  (engine_port_reset)
+    .reset       (core_reset)
   );
 
   reset_sync u_hclk_reset_sync (
     .clk         (hclk),
     .reset_pin_n (hrst_n),
-    .reset       (hclk_reset),
-    .port_reset  ()
+    .reset       (hclk_reset)
   );
 
   reset_sync u_rx_up_reset_sync (
     .clk         (rx_up_clk),
     .reset_pin_n (rx_up_rst_n),
-    .reset       (rx_up_reset),
-    .port_reset  ()
+    .reset       (rx_up_reset)
   );
 
   reset_sync u_rx_dn_reset_sync (
     .clk         (rx_dn_clk),
     .reset_pin_n (rx_dn_rst_n),
-    .reset       (rx_dn_reset),
-    .port_reset  ()
+    .reset       (rx_dn_reset)
   );
 
-  reset_sync #(.PORT_COPIES(2)) u_tx_reset_sync (
+  reset_sync u_tx_reset_sync (
     .clk         (tx_clk),
     .reset_pin_n (tx_rst_n),
-    .reset       (tx_reset),
-    .port_reset  (tx_port_reset)
+    .reset       (tx_reset)
   );
 
   // UPSTREAM RECEIVE
@@ -320,7 +313,6 @@ module lar_router #(
   tx_framer u_up_tx_framer (
     .clk          (tx_clk),
     .reset        (tx_reset),
-    .port_reset   (tx_port_reset[0]),
     .scan_en      (scan_en),
     .read_enable  (host_tx_fifo_read_enable),
     .read_valid   (host_tx_fifo_read_valid),
@@ -340,7 +332,6 @@ module lar_router #(
   tx_framer u_dn_tx_framer (
     .clk          (tx_clk),
     .reset        (tx_reset),
-    .port_reset   (tx_port_reset[1]),
     .scan_en      (scan_en),
     .read_enable  (dn_tx_fifo_read_enable),
     .read_valid   (dn_tx_fifo_read_valid),
@@ -476,7 +467,6 @@ module lar_router #(
   ) u_core (
     .clk                         (core_clk),
     .reset                       (core_reset),
-    .engine_port_reset           (engine_port_reset),
     .scan_en                     (scan_en),
     .up_rx_fifo_read_enable      (up_rx_fifo_read_enable),
     .up_rx_fifo_read_valid       (up_rx_fifo_read_valid),

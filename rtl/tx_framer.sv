@@ -5,7 +5,6 @@ module tx_framer
 (
   input  logic                 clk,
   input  logic                 reset,
-  input  logic                 port_reset,
   input  logic                 scan_en,
 
   // CROSSING FIFO READ SIDE
@@ -218,7 +217,7 @@ module tx_framer
     end
   end
 
-  assign tx_valid = valid_held & ~port_reset;
+  assign tx_valid = valid_held & ~reset;
 
   // EVENTS
   always_ff @(posedge clk) begin
