@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] clock_network.tcl]
 source [file join [file dirname [info script]] case_ports.tcl]
+source [file join [file dirname [info script]] hold_causes.tcl]
 
 # ROUTED ECO
 # The last setup misses and the scan enable's slew are repaired on the routed database, in func with its own
@@ -51,6 +52,30 @@ report_worst_slack -min
 # worse than sign-off did.
 set ::eco_setup_margin 0
 source $::env(ROUTED_ECO_TCL)
+
+# HOLD AT SRAM INPUTS
+# The extracted wires read most hold paths 10 ps and more worse than sign-off does, but the SRAM inputs up to
+# 4 ps better, and detailed routing can leave a few of those below zero at the fast corner (run 023). Hold is
+# repaired to the earlier stages' margin at the SRAM inputs alone, with every other endpoint left out.
+eco_extract $::env(RESULTS_DIR)/5_4_eco_hold.spef
+set other_endpoints {}
+foreach pin [all_registers -data_pins] {
+  if {![string match *.u_macro/* [get_full_name $pin]]} {
+    lappend other_endpoints $pin
+  }
+}
+set_false_path -hold -to $other_endpoints
+set_false_path -hold -to [all_outputs]
+set hold_before [hold_instance_names]
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::eco_drc_report -verbose 1
+unset_path_exceptions -hold -to $other_endpoints
+unset_path_exceptions -hold -to [all_outputs]
+record_hold_buffers $hold_before routed
+eco_extract $::env(RESULTS_DIR)/5_4_eco_hold.spef
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

@@ -20,6 +20,7 @@ ROUTE_INPUTS = $(FLOW_BUILD)/cts.def flow/config.mk flow/parasitics.tcl flow/pre
   flow/post_global_route.tcl flow/hold.tcl flow/hold_causes.tcl flow/clock_network.tcl \
   constraints/lar_router_shift.sdc constraints/lar_router_capture.sdc flow/case_ports.tcl
 ECO_INPUTS = $(FLOW_BUILD)/route.def flow/config.mk flow/eco.tcl flow/macro_clock_eco.tcl flow/clock_network.tcl flow/case_ports.tcl \
+  flow/hold_causes.tcl \
   $(FUNC_SDC) tools/hooks/routed_eco.tcl
 FINAL_INPUTS = $(FLOW_BUILD)/eco.def flow/config.mk flow/macro_lib.tcl
 MACRO_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
@@ -98,13 +99,15 @@ $(FLOW_BUILD)/route.def: $(FLOW_BUILD)/route.stamp
 	cp $(FLOW_RESULTS)/5_1_grt_capture.odb $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_3_routed.odb
+	cp $(FLOW_RESULTS)/hold_buffers.tsv $(FLOW_RESULTS)/hold_buffers_routed.tsv
 	SAVE_ODB=$(FLOW_RESULTS)/5_route.odb SAVE_DEF=$@.tmp $(PNR_CMD) flow/save_def.tcl > $@.log 2>&1
 	mv $@.tmp $@
 
-# The routed ECO starts from the routed database that the route stage kept, so that it can be made again on its
-# own, and its result takes the routed database's place ahead of the final stage.
+# The routed ECO starts from the routed database and hold buffer record that the route stage kept, so that it
+# can be made again on its own, and its result takes the routed database's place ahead of the final stage.
 $(FLOW_BUILD)/eco.def: $(FLOW_BUILD)/eco.stamp
 	cp $(FUNC_SDC) $(FLOW_RESULTS)/func.sdc
+	cp $(FLOW_RESULTS)/hold_buffers_routed.tsv $(FLOW_RESULTS)/hold_buffers.tsv
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb
 	ECO_INPUT=5_3_routed ECO_OUTPUT=5_4_eco \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null

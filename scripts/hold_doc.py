@@ -19,6 +19,7 @@ PASSES = {
     "global_route": ("func", "at global routing"),
     "grt_shift": ("shift", "after global routing"),
     "grt_capture": ("capture", "after global routing"),
+    "routed": ("func", "after detailed routing"),
     "none": ("none", "not recorded"),
 }
 HEADER = ["instance", "cell", "area_um2", "pass", "cause", "slack_ps", "delay_ps", "needed"]
@@ -285,7 +286,7 @@ def document(tables, run, source, layout, parasitics):
     add("-------------")
     add("")
     add("Where the buffers were added. Each pass repaired one mode at the slow and fast corners, on the "
-        "parasitics estimated at its stage.")
+        "parasitics estimated at its stage, or extracted in the routed pass.")
     add("")
     header = ["Pass", "Mode", "Stage", "Buffers"]
     body = []

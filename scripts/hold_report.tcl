@@ -13,7 +13,7 @@ set margin [from_environment HOLD_SLACK_MARGIN 10.0]
 set causes {crossing macro scan io register}
 set table $work/hold_report.$mode.$corner.tsv
 file delete -force $table
-set passes {cts_func shift capture global_route grt_shift grt_capture}
+set passes {cts_func shift capture global_route grt_shift grt_capture routed}
 
 # REPORTING
 # A limit that cannot be evaluated fails.
