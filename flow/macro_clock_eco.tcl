@@ -19,6 +19,10 @@ set ::eco_macro_aim_before_mean 20.0
 # A buffer within this much of its aim is left alone: a resized buffer changes the load on its tap, and with it
 # its neighbours' arrivals, so a tighter band only trades sizes back and forth.
 set ::eco_macro_tolerance 8.0
+# How far a macro pin may come before the latest register of all five trees. The tx_clk and rx_up_clk trees ended
+# about 18 ps earlier than core_clk on the routed block of run 023, and their macros, aimed 20 ps before their own
+# registers and left up to the tolerance early, took the five trees to 64.9 ps apart against 60.
+set ::eco_macro_spread_allowance 55.0
 
 # Timing reads an extraction once it comes back as SPEF, for every corner; ASAP7 has one set of extraction rules.
 proc eco_extract {spef} {
@@ -82,6 +86,20 @@ proc eco_register_mean {clock} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
+# Latest late arrival over the registers of every tree at the slow corner, macros left out. In shift one test
+# clock drives all five trees, and every sink must lie within 60 ps of every other, so a macro pin on an early
+# tree is also held to no more than this less the spread allowance below.
+proc eco_registers_latest {} {
+  set latest 0.0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    set latest [expr {max($latest, [eco_late $pin])}]
+  }
+  return $latest
+}
+
 # Every macro buffer of the tree step with its clock and its macro clock pins.
 proc eco_macro_buffers {} {
   set found {}
@@ -119,9 +137,22 @@ proc eco_report_macro_pins {title aims} {
   }
 }
 
-# One round's plan: the aims from the registers, then a size for every buffer that lies more than the tolerance
-# from its aim, from the delay that its present size shows. Measured on the extracted wires, before the caller
-# starts the incremental routing; returns the changes and the aims.
+# Arrival measured for each buffer at each size that it has had, so that a later round weighs a size already
+# tried by what it gave. The size steps are about as wide as the tolerance band, and sizes chosen from the
+# estimate alone swapped back and forth round after round and ended on the worse one (run 023).
+set ::eco_macro_measured {}
+
+# How far an arrival lies outside its window, early counting twice because it widens the spread of the trees,
+# with the distance from the aim to choose between sizes inside it.
+proc eco_macro_cost {arrival low high aim} {
+  set outside [expr {$arrival < $low ? 2.0 * ($low - $arrival) : max(0.0, $arrival - $high)}]
+  expr {$outside + 0.1 * abs($arrival - $aim)}
+}
+
+# One round's plan: the aims from the registers, then a size for every buffer that lies outside its window, which
+# is the tolerance around its aim and no earlier than the spread allowance before the latest register. A size is
+# judged by its measured arrival where it has been tried, else by the delay that the present size shows. Measured
+# on the extracted wires, before the caller starts the incremental routing; returns the changes and the aims.
 proc eco_plan_macro_round {title} {
   set aims {}
   foreach entry [eco_macro_buffers] {
@@ -131,29 +162,40 @@ proc eco_plan_macro_round {title} {
     }
   }
   eco_report_macro_pins $title $aims
+  set floor [expr {[eco_registers_latest] - $::eco_macro_spread_allowance}]
+  puts [format "  no macro pin before %.1f ps" $floor]
   set plan {}
   foreach entry [eco_macro_buffers] {
     lassign $entry inst clock pins
     set aim [dict get $aims $clock]
+    set low [expr {max($aim - $::eco_macro_tolerance, $floor)}]
+    set high [expr {$aim + $::eco_macro_tolerance}]
     set now [eco_late [lindex $pins 0]]
-    if {abs($now - $aim) <= $::eco_macro_tolerance} {
+    set size [[$inst getMaster] getName]
+    dict set ::eco_macro_measured [$inst getName] $size $now
+    if {$now >= $low && $now <= $high} {
       continue
     }
-    set size [[$inst getMaster] getName]
     set input [eco_late [get_pins [$inst getName]/A]]
     set unit [expr {($now - $input) / [dict get $::eco_macro_sizes $size]}]
     set best $size
-    set best_cost [expr {abs($now - $aim)}]
+    set best_cost [eco_macro_cost $now $low $high $aim]
+    set expected $now
     foreach candidate $::eco_macro_candidates {
-      set cost [expr {abs($input + $unit * [dict get $::eco_macro_sizes $candidate] - $aim)}]
+      if {[dict exists $::eco_macro_measured [$inst getName] $candidate]} {
+        set arrival [dict get $::eco_macro_measured [$inst getName] $candidate]
+      } else {
+        set arrival [expr {$input + $unit * [dict get $::eco_macro_sizes $candidate]}]
+      }
+      set cost [eco_macro_cost $arrival $low $high $aim]
       if {$cost < $best_cost - 1.0} {
         set best_cost $cost
         set best $candidate
+        set expected $arrival
       }
     }
-    set expected [expr {$input + $unit * [dict get $::eco_macro_sizes $best]}]
-    # Still early by more than twice the tolerance at the best size: a delay buffer goes ahead of it.
-    set delay [expr {$expected < $aim - 2 * $::eco_macro_tolerance && ![eco_has_delay_buffer $inst]}]
+    # Still early by more than the tolerance below its window at the best size: a delay buffer goes ahead of it.
+    set delay [expr {$expected < $low - $::eco_macro_tolerance && ![eco_has_delay_buffer $inst]}]
     if {$best ne $size || $delay} {
       puts [format "  %s: %s to %s%s, %.1f ps to about %.1f" [$inst getName] $size $best \
         [expr {$delay ? " with a delay buffer ahead" : ""}] $now $expected]
