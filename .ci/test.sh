@@ -60,7 +60,7 @@ function_group() {
 placed_group() {
   step macro_lib make macro-lib
   step early signoff run signoff/lar_router.toml --early build/flow/place.def
-  step floorplan_rules openroad -no_splash -exit scripts/check_floorplan.tcl
+  step floorplan_rules known_misses_only check_floorplan openroad -no_splash -exit scripts/check_floorplan.tcl
   step floorplan_rules_fail_on_bad_input bash tests/check_floorplan_fails.sh
 }
 

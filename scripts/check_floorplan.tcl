@@ -537,6 +537,7 @@ rule routing-layers {
 }
 
 puts "$rules rules, [expr {$rules - $failures}] passed, $failures failed"
+puts "check_floorplan: [expr {$failures ? "FAIL" : "PASS"}]"
 if {$failures} {
   exit 1
 }

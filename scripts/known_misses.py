@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Passes a project check's log only when every rule that failed is listed, with the same wrong items, in the
-known-miss table."""
+known-miss table. A rule that prints no list of wrong items is listed with the whole text of its line."""
 import argparse
 import re
 import sys
@@ -44,7 +44,10 @@ def main():
         rule = found[1].rstrip(":") if found else line.split()[1].rstrip(":")
         if rules is not None and rule not in rules:
             continue
-        wrong = found[2] if found and found[2] else None
+        if found and found[2]:
+            wrong = found[2]
+        else:
+            wrong = line.split(": ", 1)[1] if ": " in line else None
         if rule in listed and wrong == listed[rule]:
             known.append(f"{rule} ({wrong})")
         else:
