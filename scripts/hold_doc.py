@@ -43,7 +43,8 @@ def number(text, where):
 
 
 # The documents that make writes from the layout; a run may write them side by side.
-GENERATED_DOCUMENTS = ("doc/hold_report.rst", "doc/clock_insertion.rst", "doc/scan_chains.rst")
+# The sign-off record is rewritten by the same make signoff run, ahead of these documents.
+GENERATED_DOCUMENTS = ("doc/hold_report.rst", "doc/clock_insertion.rst", "doc/scan_chains.rst", "runs/signoff.csv")
 
 
 # TABLES
@@ -144,7 +145,7 @@ def commit(output):
         return result.stdout.strip()
 
     head = git("rev-parse", "--short=10", "HEAD")
-    # The generated documents, this one's and those written beside it, do not make the tree dirty.
+    # The generated files, this one and those written beside it, do not make the tree dirty.
     inside = [os.path.relpath(path) for path in output] + list(GENERATED_DOCUMENTS)
     changed = git("status", "--porcelain", "--untracked-files=no", "--", ".",
                   *[f":(exclude){path}" for path in inside if not path.startswith("..")])
