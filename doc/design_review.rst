@@ -45,8 +45,9 @@ First review
      - high
      - Age per awaiting tag on a programmable tick, timeout result on expiry,
        and a quarantine before the tag is reused.
-     - ``tags`` (lost and corrupted responses) and ``rx_reset`` (rx_dn
-       reset in mid-traffic)
+     - ``tags`` (lost and corrupted responses), ``rx_reset`` (rx_dn
+       reset in mid-traffic) and ``registers`` (ages and quarantines across
+       writes of TIMEOUT and TICK_PERIOD)
    * - R4
      - After a core reset an old response for tag 12 matches the new owner of
        tag 12, or an old engine result for sequence 25 marks a sequence that
@@ -64,7 +65,8 @@ First review
      - Reset handshake on both sides of every crossing FIFO.
      - ``core_reset``, ``rx_reset``, ``tx_hclk``: each domain's
        reset alone in mid-traffic, with an access in the first cycle after it
-       ends
+       ends, and no transfer on the engine or transmit ports from the edge
+       at which a core or tx reset takes effect
    * - R6
      - The kit's macro Liberty gives 8.4 mW a macro on its clock pins, and
        sign-off adds the stated 2.5 mW on top: 457 mW of macros against 105.

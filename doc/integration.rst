@@ -5,7 +5,7 @@ Orvieto-LAR integration notes
 netlist, LEF abstract, Liberty timing views and SPEF at the slow, typical and
 fast corners, the constraints of the func, shift and capture modes, the pin
 order and the Orvieto-LAR hold report (``make views``, ``make hold-doc``).
-The figures below are those of run 022: the flow's final layout of the RTL as
+The figures below are those of run 024: the flow's final layout of the RTL as
 it stands, with a buffer beside each scan input and spare cells added by an
 ECO that keeps every other cell where it is. Where release 1.1 (run 017), the last tagged release, differs, its
 figure is given in parentheses. The generated clock insertion, scan chain and
@@ -64,10 +64,10 @@ later than that mean moves the budget of its paths by the difference.
 .. include:: clock_insertion.rst
 
 Every tree lies within 60 ps over all its sinks, SRAM clock pins included, at
-both corners (core_clk 45.7 ps at the slow corner; 44.9 ps in release 1.1).
+both corners (core_clk 44.9 ps at the slow corner, as in release 1.1).
 The SRAM clock pins are aimed 20 ps before the registers' mean at the slow
 corner, as the macros' 55 ps of hold needs. Sign-off's check that each clock's
-port registers lie within 32 ps of their mean passes on run 022 (14.9 ps at
+port registers lie within 32 ps of their mean passes on run 024 (19.5 ps at
 worst; 9.9 ps in release 1.1).
 
 Test clock
@@ -79,7 +79,7 @@ five pins at once, so the block assumes that the five pins switch at the same
 time, within the 8 ps hold uncertainty that the constraints carry. The five
 trees inside the block differ by the spread in the second table above, which
 the hold repair in shift and capture has already covered. The top must add
-nothing to it. Sign-off found +8.9 ps of hold slack at worst on run 022 (+6.9
+nothing to it. Sign-off found +6.0 ps of hold slack at worst on run 024 (+6.9
 ps in release 1.1), so
 any difference between the five pins beyond the uncertainty comes off that
 margin.
@@ -211,24 +211,24 @@ Power
 -----
 
 The supply pins are the block's VDD and VSS straps on M7, 14 of each, in the
-gaps between the key-distribution blockages. The block takes 162.6 mW from its
-0.7 V supply on the testbench's sustained workload, about 232 mA (sign-off's
-power check on run 022; 160.7 mW in release 1.1).
+gaps between the key-distribution blockages. The block takes 165.2 mW from its
+0.7 V supply on the testbench's sustained workload, about 236 mA (sign-off's
+power check on run 024; 160.7 mW in release 1.1).
 
 Static IR drop must stay within 3% of the supply on each rail. Sign-off's IR
-check on run 022, static and with ideal supplies at the block's M7 pins,
+check on run 024, static and with ideal supplies at the block's M7 pins,
 measured the block's own drop:
 
 ====  =================  ==========================
 Rail  Block's own drop   Left of 3% for the top
 ====  =================  ==========================
-VDD   1.39% (9.7 mV)     1.61% (11.3 mV)
-VSS   1.37% (9.6 mV)     1.63% (11.4 mV)
+VDD   1.45% (10.2 mV)    1.55% (10.8 mV)
+VSS   1.96% (13.7 mV)    1.04% (7.3 mV)
 ====  =================  ==========================
 
 Where the chip's 3% is counted from its supply to the cells, the top's own
 drop down to the block's M7 straps must stay within what is left. The worst
-points on both rails lie at the SRAM clock buffer ``clock_macro_21`` beside
+points on both rails lie at the SRAM clock buffer ``clock_macro_15`` beside
 the local store banks. Release 1.1 measured 2.71% and 2.63%, with four SRAM
 clock buffers and a large leaf buffer side by side there; the macro buffers
 now keep 6 um from each other where their tap nets allow.

@@ -354,7 +354,11 @@ therefore sizes every macro buffer again on the extracted wires of the routed
 block, to the same aim, for each one more than 8 ps from it, in up to three
 rounds, each routed and extracted again; a buffer that no size can make late
 enough gets a delay buffer ahead of it. The buffers stay where they stand, so
-only their own nets are routed again.
+only their own nets are routed again. After routing the trees need not keep
+their common target (in run 023 tx_clk and rx_up_clk ran about 18 ps earlier
+than core_clk), so no macro pin may also come more than 55 ps before the
+latest register of all five trees, which keeps the five trees within 60 ps of
+each other in shift. A size already tried is judged by the arrival it gave.
 
 Port budgets count from the mean clock arrival at a clock's port registers,
 and each port register stays within 32 ps of that mean. Registers behind a
@@ -365,7 +369,12 @@ is early.
 The last setup misses are repaired on the routed database, in a routed ECO
 stage that times extracted wires and routes its changes; the scan enable tree,
 which func holds by case analysis, is repaired with that case analysis lifted,
-behind the tree, after global routing and in the ECO.
+behind the tree, after global routing and in the ECO. The same stage then
+repairs hold at the SRAM inputs alone, to the 10 ps margin of the earlier
+stages. Detailed routing can take a few of them below zero at the fast
+corner, where the extracted wires read them slightly better than sign-off
+does, while they read most other hold paths worse, so a repair of every
+endpoint there would pad thousands of paths that sign-off passes.
 
 Hold buffers must stay under 7% of standard-cell area. Each one is attributed
 to a cause (crossing, macro pin, scan, I/O) by the endpoints it serves, and the

@@ -63,6 +63,17 @@ Run    Stage reached         WNS (ps)           TNS (ps)     Hold (ps)     Overf
        by ECO, clean                                                                  0 opens                    spares 269 um2
        checkout, whole
        sign-off
+023    RTL repairs, SRAM     +12.3              0            +6.0          n/a        0,           91,192 synth  19,028 cells,
+       input hold ECO, new                                                            0 opens                    spares 269 um2
+       layout, clean
+       checkout, whole
+       sign-off (clock
+       tree spread missed)
+024    SRAM clock pins       +12.3              0            +6.0          n/a        0,           91,192 synth  19,049 cells,
+       within the five-tree                                                           0 opens                    spares 269 um2
+       spread, clean
+       checkout, whole
+       sign-off
 =====  ====================  =================  ===========  ============  =========  ===========  ============  =============================
 
 Run 014's whole sign-off passed every check of the design and failed only its record, which that run did not

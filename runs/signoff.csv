@@ -28,16 +28,16 @@ lar_router_recovery,synth_cells,86126
 lar_router_recovery,timed_endpoints,163809
 lar_router_recovery,wire_length_um,1.05186e+06
 lar_router_spares,bench_merge_gbps,400
-lar_router_spares,cell_area_um2,18064.3
+lar_router_spares,cell_area_um2,19048.7
 lar_router_spares,core_area_um2,44433.9
 lar_router_spares,die_area_um2,45404.5
 lar_router_spares,excepted_endpoints,280
 lar_router_spares,exceptions,14
-lar_router_spares,hold_slack_ns,0.00892
+lar_router_spares,hold_slack_ns,0.005963
 lar_router_spares,max_delays_ns,8.1497
 lar_router_spares,period_ns,0.64
-lar_router_spares,power_mw,162.598
-lar_router_spares,setup_slack_ns,0.003474
-lar_router_spares,synth_cells,85261
-lar_router_spares,timed_endpoints,189782
-lar_router_spares,wire_length_um,1.06246e+06
+lar_router_spares,power_mw,165.247
+lar_router_spares,setup_slack_ns,0.012307
+lar_router_spares,synth_cells,91192
+lar_router_spares,timed_endpoints,196950
+lar_router_spares,wire_length_um,1.1441e+06
