@@ -111,6 +111,15 @@ Power on the sustained workload        165.19 mW          165.25 mW
 Static IR drop, VDD and VSS            1.46%, 1.96%       1.45%, 1.96%
 =====================================  =================  =================
 
+CI
+--
+
+``bash .ci/run`` on a clean clone of commit 90ce29f, with an empty HOME,
+passed 23 of 24 steps in 30 minutes. The failing step was
+``xcheck_fails_on_bad_input``: its planted fault, a patch of ``tx_framer``,
+no longer applied to the repaired RTL. The patch was brought up to date and
+the step passed on its own; CI was not run again in full before the stop.
+
 Not run
 -------
 
