@@ -24,10 +24,11 @@ help:
 	@echo "make xcheck      control outputs known after reset, RTL and netlist"
 	@echo "make cts | route | eco | final   later stages of the flow"
 	@echo "make targets     skew and insertion, hold buffers by cause, SLVT share and utilization, TT hold"
-	@echo "make hold-doc RUN=N   doc/hold_report.rst from the final layout of run N, every mode at three corners"
-	@echo "make integration-figures RUN=N   clock insertion and scan chain tables that doc/integration.rst includes"
+	@echo "make hold-doc [RUN=N]   doc/hold_report.rst from the final layout, every mode at three corners; RUN names"
+	@echo "                        the run that made the layout, and without it the document names none"
+	@echo "make integration-figures [RUN=N]   clock insertion and scan chain tables that doc/integration.rst includes"
 	@echo "make synth | floorplan | place"
-	@echo "make signoff RUN=N   the flow from a clean checkout to GDS, the spare-cell ECO on it, the whole sign-off, the"
+	@echo "make signoff [RUN=N] the flow from a clean checkout to GDS, the spare-cell ECO on it, the whole sign-off, the"
 	@echo "                     project's checks, views and documents of the final layout"
 	@echo "make spares      the spare-cell ECO on the flow's final layout, in build/spares"
 	@echo "make spare-report  spare count, area, mix, ties and reach of the final layout (FLOW_BUILD=build/spares)"
@@ -85,7 +86,7 @@ signoff:
 	status=0; \
 	  $(RELEASE_JUDGE) $(SPARES_SETTINGS) || status=1; \
 	  $(MAKE) spare-report $(SPARES_SETTINGS) || status=1; \
-	  $(MAKE) -k -j2 hold-doc integration-figures RUN=$(RUN) $(SPARES_SETTINGS) || status=1; \
+	  $(MAKE) -k -j2 hold-doc integration-figures $(SPARES_SETTINGS) || status=1; \
 	  FLOW_BUILD=$(SPARES_BUILD) bash tests/hold_doc_fails.sh || status=1; \
 	  exit $$status
 
@@ -152,7 +153,8 @@ HOLD_DOC_BUILD = $(TARGETS_BUILD)/hold_doc
 HOLD_TABLES = $(foreach mode,$(REPORT_MODES),$(foreach corner,$(DOC_CORNERS),$(HOLD_DOC_BUILD)/hold_report.$(mode).$(corner).tsv))
 FIGURES_BUILD = $(TARGETS_BUILD)/figures
 CLOCK_LOGS = $(foreach mode,func shift,$(foreach corner,$(DOC_CORNERS),$(FIGURES_BUILD)/clock_report.$(mode).$(corner).log))
-need_run = $(if $(RUN),,$(error $@ needs RUN, the run that made the layout, such as RUN=013))
+# RUN, where given, names the run that made the layout, such as RUN=024; the documents name none without it.
+RUN_OPTION = $(if $(strip $(RUN)),--run $(strip $(RUN)))
 
 # Sign-off's own extraction, where a sign-off run of this layout left one, so that the tables agree with it.
 SIGNOFF_NAME ?= lar_router
@@ -176,9 +178,8 @@ endef
 $(foreach mode,$(REPORT_MODES),$(eval $(call hold_table,$(mode))))
 
 hold-doc:
-	$(need_run)
 	@$(MAKE) --no-print-directory -j2 $(HOLD_TABLES)
-	python3 scripts/hold_doc.py --run $(RUN) --layout $(FLOW_RESULTS)/6_final.def --output doc/hold_report.rst \
+	python3 scripts/hold_doc.py $(RUN_OPTION) --layout $(FLOW_RESULTS)/6_final.def --output doc/hold_report.rst \
 	  --parasitics "$(PARASITICS_TEXT)" --budget $(HOLD_AREA_LIMIT) \
 	  $(HOLD_TABLES)
 
@@ -198,9 +199,8 @@ $(FIGURES_BUILD)/scan_chains.txt: $(FLOW_RESULTS)/6_final.v tests/scan_chains.sh
 	mv $@.tmp $@
 
 integration-figures:
-	$(need_run)
 	@$(MAKE) --no-print-directory -j2 $(CLOCK_LOGS) $(FIGURES_BUILD)/scan_chains.txt
-	python3 scripts/integration_figures.py --run $(RUN) --layout $(FLOW_RESULTS)/6_final.def \
+	python3 scripts/integration_figures.py $(RUN_OPTION) --layout $(FLOW_RESULTS)/6_final.def \
 	  --scan $(FIGURES_BUILD)/scan_chains.txt --clock-output doc/clock_insertion.rst \
 	  --scan-output doc/scan_chains.rst $(CLOCK_LOGS)
 

@@ -31,6 +31,14 @@ if ! python3 scripts/hold_doc.py --run test --layout "$layout" --output "$work/g
   exit 1
 fi
 
+# Without a run named, as plain make signoff gives it, the generator succeeds and names none.
+if ! python3 scripts/hold_doc.py --layout "$layout" --output "$work/no_run.rst" "${tables[@]}" \
+    > "$work/no_run.log" 2>&1 || ! grep -q "an unnumbered run" "$work/no_run.rst"; then
+  cat "$work/no_run.log"
+  echo "FAIL: the generator failed on the tables as made without a run named"
+  exit 1
+fi
+
 # BAD TABLE
 # The first buffer's slack in shift at the typical corner loses its digits, as a write cut short leaves it.
 bad=$work/hold_report.shift.typical.tsv
