@@ -74,6 +74,10 @@ Run    Stage reached         WNS (ps)           TNS (ps)     Hold (ps)     Overf
        spread, clean
        checkout, whole
        sign-off
+025    plain make signoff    +12.3              0            +6.0          n/a        0,           91,192 synth  19,049 cells,
+       (no run number),                                                               0 opens                    spares 269 um2
+       clean checkout,
+       whole sign-off
 =====  ====================  =================  ===========  ============  =========  ===========  ============  =============================
 
 Run 014's whole sign-off passed every check of the design and failed only its record, which that run did not
@@ -89,6 +93,8 @@ takes release 1.0's power and area as goals.
 Run 018 ran ``make signoff RUN=018`` once, from a clean checkout of the ``v1.1`` commit (192a765) with an empty
 build folder and an empty HOME. In 2 h 20 min it rebuilt both releases' layouts byte for byte and ended SIGNOFF
 PASS on each configuration, with every project report passing, and the release bars then passed on the same build.
+Run 025 ran a plain ``make signoff``, with no run number, from a clean checkout of commit 1c9f2ac. It rebuilt run
+024's layout with the same sign-off record and ended SIGNOFF PASS, with every project report passing.
 
 Runs 004 to 006 used the netlist of run 001, before the RTL path fixes, to
 learn the flow's problems early. Run 008 repeats run 003's placement after run
